@@ -1,0 +1,25 @@
+// Behavioural model of the kit's 64x256 single-port RAM, with the LEF's pins
+module fakeram7_64x256 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [5:0]   addr_in,
+    input  logic [255:0] wd_in,
+    output logic [255:0] rd_out
+);
+
+    logic [255:0] mem [64];
+
+    // A write replaces the word. Read data during a write is undefined in the macro; the model
+    // keeps the previous output and the design never uses it.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end else begin
+                rd_out <= mem[addr_in];
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,75 @@
+# Amalfi-FCOR top level: limits from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 76000
+
+[limits]
+ir_drop_pct = 2.25
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["alert_*"]
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.1
+macro_mw.fakeram7_64x256 = 2.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_random_desc_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_flood_desc_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_alert_latency_cycles"
+max = 24
+
+[[goal]]
+figure = "bench_random_stall_cycles"
+
+[[goal]]
+figure = "bench_flood_stall_cycles"
