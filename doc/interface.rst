@@ -322,7 +322,9 @@ and lane. That point lies after the last descriptor accepted before ``reg_req`` 
 and no later than the first descriptor accepted after ``reg_ack`` rose. A write to a
 seed row takes effect at one point in the same window. ``EPOCH_LEN`` is loaded into
 the epoch timer at its next expiry. A read returns a value that the register held
-inside the same window.
+inside the same window. Each such configuration write, and each read of a seed row,
+takes one descriptor slot at the ingress (``desc_ready`` is low for that cycle), since
+it travels in order with the descriptors.
 
 Behaviour at the ports
 ----------------------
@@ -342,8 +344,10 @@ both keys of a descriptor hash to one shard, both lanes of that shard take one.
 Epochs
 ^^^^^^
 
-The epoch timer counts ``core_clk`` cycles from the end of the core reset. It
-expires every ``EPOCH_LEN`` cycles. Every descriptor accepted in the expiry cycle or
+The epoch timer counts ``core_clk`` cycles from the end of the core reset. Cycle 0
+is the cycle that ends with the first rising edge at which ``core_rst_n`` is high; the
+timer expires in cycles 5 + n ``EPOCH_LEN`` (n = 1, 2 and so on), the five cycles being
+the reset synchronizer and the reset pipeline. Every descriptor accepted in the expiry cycle or
 later belongs to the new epoch. A tick is sent at each expiry, riding with the first
 such descriptor or, when none is accepted, as a tick-only entry, so idle time halves
 the counters once for each epoch that passed.
@@ -358,8 +362,8 @@ Counting
 Each key of an accepted descriptor increments one 16-bit counter in each of the four
 rows, saturating at 65,535. The estimate of the update is the minimum of its four
 counters after its own increment. When the source and destination of one descriptor
-are the same key, the key is counted twice and both updates see the counters after
-both increments. The two lanes of a shard run apart by up to the depth of their
+are the same key, the key is counted twice. Both updates see both increments when the
+lanes reach L1 together; otherwise the estimates fall under the freedom below. The two lanes of a shard run apart by up to the depth of their
 buffers, so the estimate of an update can include or leave out the other lane's
 updates of descriptors accepted up to 64 cycles before or after its own, where they
 share a counter. The reference model accepts either. Counter values themselves do not
@@ -374,7 +378,8 @@ updated. On a miss the key is promoted: it takes an invalid way (way 0 first), o
 else the way that was not used last, and it gets a fresh (all-zero) context, which
 this update then advances. A hit or a promotion marks its way as the one used last.
 The lookups of one lane are performed in that lane's order. The order between the
-lanes of one shard is free. A key is never present in both ways of a set.
+lanes of one shard is free for lookups of descriptors accepted within 64 cycles of each
+other. A key is never present in both ways of a set.
 
 A context holds a SYN count, an ACK count and a payload count (each 16 bits,
 saturating), a window count (8 bits) and an alerted bit. An update:
@@ -387,8 +392,8 @@ saturating), a window count (8 bits) and an alerted bit. An update:
   the new window count is at least ``EMPTY_MIN``;
 * raises an alert when it flags either and the alerted bit is clear, and then sets
   the alerted bit if the alert is queued;
-* clears the whole context after all of this when the new window count reaches
-  ``WINDOW_LEN``.
+* clears the whole context after all of this when the new window count is at or
+  above ``WINDOW_LEN``.
 
 The parameters are those in effect for the descriptor (see Write ordering).
 
@@ -400,8 +405,9 @@ alerted bit stays clear, so the next update of the key that flags raises it agai
 Which alerts are dropped depends on ``alert_ready`` and on the arbitration. The
 testbench accepts any outcome in which every alert at the port was raised by an
 update that the model flags, each key's alerts come out in its own order, the alerts
-and drops of a shard add up to the updates that raised one, and with ``alert_ready``
-high no alert is dropped.
+and drops of a shard add up to the updates that raised one. With ``alert_ready``
+high, a shard drains at least one alert every eight cycles, so it drops none unless it
+raises more than three alerts beyond one for every eight cycles of some interval.
 
 The uncontended latency from the cycle in which a descriptor is accepted to the
 first cycle of ``alert_valid`` for the alert it raised is at most 24 cycles, for
