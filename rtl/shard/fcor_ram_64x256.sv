@@ -1,0 +1,21 @@
+// 64x256 single-port RAM wrapper (key table)
+module fcor_ram_64x256 (
+    input  logic         clk,
+    input  logic         enable,
+    input  logic         write_enable,
+    input  logic [5:0]   address,
+    input  logic [255:0] write_data,
+    output logic [255:0] read_data
+);
+
+    // The output is undefined after a write cycle, so it is sampled only in the cycle after a read.
+    fakeram7_64x256 macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule

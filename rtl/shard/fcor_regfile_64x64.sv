@@ -1,0 +1,26 @@
+// 64x64 two-port register file wrapper (one read port, one write port, one clock)
+module fcor_regfile_64x64 (
+    input  logic        clk,
+    input  logic        read_enable,
+    input  logic [5:0]  read_address,
+    output logic [63:0] read_data,
+    input  logic        write_enable,
+    input  logic [5:0]  write_address,
+    input  logic [63:0] write_data
+);
+
+    // A read of the word written on the same edge is undefined in the macro, so callers forward
+    // the written value and never use such a read.
+    fakeregfile_64x64 macro (
+        .rclk      (clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data),
+        .wclk      (clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  ({64{1'b1}})
+    );
+
+endmodule
