@@ -1,0 +1,31 @@
+#!/bin/sh
+# Build and run the top-level unit bench in Verilator.
+# Usage: run.sh LANES SHARD_DIR [TEST ...]; SHARD_DIR holds fcor_shard.sv.
+# VERILATOR_EXTRA and RUN_EXTRA add options, BUILD_SUFFIX names a separate build folder.
+set -e
+lanes=$1
+shard_dir=$2
+shift 2
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/top/unit_lanes$lanes${BUILD_SUFFIX:-}
+mkdir -p "$build"
+verilator --binary --timing -j 4 $VERILATOR_EXTRA -Wno-fatal -Wno-lint -Wno-style \
+    --top-module fcor_top_tb -GLANES="$lanes" -Mdir "$build" -o fcor_top_tb \
+    "$root/tb/unit/top/lint.vlt" \
+    "$root/rtl/common/fcor_pkg.sv" \
+    "$root/rtl/common/fcor_sync2.sv" \
+    "$root/rtl/common/fcor_reset_sync.sv" \
+    "$root/rtl/common/fcor_icg.sv" \
+    "$root"/rtl/top/*.sv \
+    "$root/tb/unit/top/fcor_kit_cells.sv" \
+    "$shard_dir/fcor_shard.sv" \
+    "$root/tb/unit/top/fcor_top_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+status=0
+for test in "${@:-all}"; do
+    if ! "$build/fcor_top_tb" $RUN_EXTRA +test="$test" > "$build/$test.log" 2>&1; then
+        status=1
+    fi
+    grep -q "^BENCH PASS" "$build/$test.log" || status=1
+    grep -E "BENCH|FIGURE|ERROR|%Error" "$build/$test.log" | head -20
+done
+exit $status
