@@ -42,6 +42,9 @@ package fcor_pkg;
     localparam int ALERT_W      = 192;
     localparam int CTX_W        = 64;
 
+    // update lanes per shard (the sizing parameter, 1 or 2)
+    localparam int LANES        = 2;
+
     // lane flow control
     localparam int LANE_DEPTH   = 8;
 

@@ -1,6 +1,6 @@
 // Shard partition: the sketch front end (L1 to L4) and the lookup back end (L5 to L12)
 module fcor_shard #(
-    parameter int LANES = 2
+    parameter int LANES = fcor_pkg::LANES
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,

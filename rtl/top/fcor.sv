@@ -5,7 +5,7 @@
 // reaches the core registers through a synchronized handshake, and shard registers through the
 // management chains.
 module fcor #(
-    parameter int LANES = 2
+    parameter int LANES = fcor_pkg::LANES
 ) (
     input  logic         desc_valid,
     input  logic [319:0] desc_data,
@@ -410,7 +410,9 @@ module fcor #(
     assign scan_out      = scan_chain[6];
 
     // shards, west to east
-    fcor_shard #(.LANES(LANES)) u_shard0 (
+    // The hardened shard takes its lane count from fcor_pkg, as it was built, so no
+    // instance overrides it.
+    fcor_shard u_shard0 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[0]),
         .src_valid          (src_valid[0]),
@@ -458,7 +460,7 @@ module fcor #(
         .scan_out           (scan_chain[1])
     );
 
-    fcor_shard #(.LANES(LANES)) u_shard1 (
+    fcor_shard u_shard1 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[1]),
         .src_valid          (src_valid[1]),
@@ -506,7 +508,7 @@ module fcor #(
         .scan_out           (scan_chain[2])
     );
 
-    fcor_shard #(.LANES(LANES)) u_shard2 (
+    fcor_shard u_shard2 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[2]),
         .src_valid          (src_valid[2]),
@@ -554,7 +556,7 @@ module fcor #(
         .scan_out           (scan_chain[3])
     );
 
-    fcor_shard #(.LANES(LANES)) u_shard3 (
+    fcor_shard u_shard3 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[3]),
         .src_valid          (src_valid[3]),
@@ -602,7 +604,7 @@ module fcor #(
         .scan_out           (scan_chain[4])
     );
 
-    fcor_shard #(.LANES(LANES)) u_shard4 (
+    fcor_shard u_shard4 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[4]),
         .src_valid          (src_valid[4]),
@@ -650,7 +652,7 @@ module fcor #(
         .scan_out           (scan_chain[5])
     );
 
-    fcor_shard #(.LANES(LANES)) u_shard5 (
+    fcor_shard u_shard5 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[5]),
         .src_valid          (src_valid[5]),
