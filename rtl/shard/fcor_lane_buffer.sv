@@ -1,10 +1,15 @@
-// Lane input buffer (the conflict buffer), with the pin register bypassing it when empty
+// Lane input buffer (the conflict buffer). The pin register feeds L1 directly while the buffer
+// is empty. An entry that L1 does not take waits in the head register, and later entries queue
+// in a ring of slots behind it, so L1 only ever sees the head register or the pin register and
+// the slots are read by a pointer one cycle ahead, when the head register refills.
 module fcor_lane_buffer #(
     parameter int WIDTH = 218,
+    parameter int FAST  = 43,
     parameter int DEPTH = 8
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
     input  logic             in_valid,
     input  logic [WIDTH-1:0] in_data,
     output logic             head_valid,
@@ -12,48 +17,120 @@ module fcor_lane_buffer #(
     input  logic             head_take
 );
 
-    localparam int PTR_W = $clog2(DEPTH);
+    // The head register holds one of the DEPTH entries that the credits allow, so the ring
+    // needs one slot less.
+    localparam int SLOTS   = DEPTH - 1;
+    localparam int COUNT_W = $clog2(SLOTS + 1);
 
-    logic [WIDTH-1:0] entries [DEPTH];
-    logic [PTR_W-1:0] read_pointer;
-    logic [PTR_W-1:0] write_pointer;
-    logic [PTR_W:0]   count;
-    logic             empty;
-    logic             store;
-    logic             remove;
+    // The head mux select is kept in one register copy for every GROUP of the FAST low bits,
+    // so that L1 sees those one gate after the registers instead of behind a buffer tree. The
+    // other bits share one more copy.
+    localparam int GROUP   = 8;
+    localparam int COPIES  = (FAST + GROUP - 1) / GROUP + 1;
 
-    assign empty      = (count == '0);
-    assign head_valid = empty ? in_valid : 1'b1;
-    assign head_data  = empty ? in_data : entries[read_pointer];
+    logic               head_full;
+    logic [COPIES-1:0]  head_select;
+    logic [WIDTH-1:0]   head_register;
+    logic [SLOTS-1:0]   read_slot;
+    logic [SLOTS-1:0]   write_slot;
+    logic [COUNT_W-1:0] count;
+    logic               stored;
+    logic               to_ring;
+    logic               from_ring;
+    logic [WIDTH-1:0]   ring_head;
+    logic [WIDTH-1:0]   slot_data [SLOTS];
 
-    // the pin register goes straight to L1 when the buffer is empty and the head is taken
-    assign store    = in_valid && !(empty && head_take);
-    assign remove   = head_take && !empty;
+    assign stored     = (count != '0);
+    assign head_valid = head_full || in_valid;
+
+    always_comb begin
+        for (int i = 0; i < WIDTH; i++) begin
+            if (i < FAST) begin
+                head_data[i] = head_select[i / GROUP] ? head_register[i] : in_data[i];
+            end else begin
+                head_data[i] = head_select[COPIES-1] ? head_register[i] : in_data[i];
+            end
+        end
+    end
+
+    // the pin entry queues behind a waiting head; the ring refills a taken head
+    assign to_ring   = in_valid && head_full && (stored || !head_take);
+    assign from_ring = head_full && head_take && stored;
+
+    logic head_full_next;
+
+    assign head_full_next = head_full ? (!head_take || stored || in_valid) : (in_valid && !head_take);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_pointer  <= '0;
-            write_pointer <= '0;
-            count         <= '0;
+            head_full   <= 1'b0;
+            head_select <= '0;
+            read_slot   <= SLOTS'(1);
+            write_slot  <= SLOTS'(1);
+            count       <= '0;
         end else begin
-            if (store) begin
-                write_pointer <= write_pointer + 1'b1;
+            head_full   <= head_full_next;
+            head_select <= {COPIES{head_full_next}};
+            if (from_ring) begin
+                read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
             end
-            if (remove) begin
-                read_pointer <= read_pointer + 1'b1;
+            if (to_ring) begin
+                write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
             end
-            if (store && !remove) begin
+            if (to_ring && !from_ring) begin
                 count <= count + 1'b1;
-            end else if (remove && !store) begin
+            end else if (from_ring && !to_ring) begin
                 count <= count - 1'b1;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (store) begin
-            entries[write_pointer] <= in_data;
+    // ring read, one-hot
+    always_comb begin
+        ring_head = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+            ring_head = ring_head | ({WIDTH{read_slot[s]}} & slot_data[s]);
         end
+    end
+
+    // head register
+    // It loads whenever it is empty or taken. A load that leaves it empty is harmless, so the
+    // gate enable needs neither the ring state nor the pin valid.
+    logic head_clock;
+
+    fcor_icg head_gate (
+        .clk         (clk),
+        .enable      (head_take || !head_full),
+        .test_enable (test_enable),
+        .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+        head_register <= stored ? ring_head : in_data;
+    end
+
+    // ring slots
+    // A slot is written whenever the pin register holds an entry behind a full head. The slot
+    // under the write pointer is always free then, because the credits keep the pin register,
+    // the head register and the ring at DEPTH entries, so a write that does not queue is lost
+    // harmlessly.
+    for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
+        logic slot_clock;
+
+        fcor_icg slot_gate (
+            .clk         (clk),
+            .enable      (in_valid && head_full && write_slot[s]),
+            .test_enable (test_enable),
+            .gated_clk   (slot_clock)
+        );
+
+        logic [WIDTH-1:0] data;
+
+        always_ff @(posedge slot_clock) begin
+            data <= in_data;
+        end
+
+        assign slot_data[s] = data;
     end
 
 endmodule

@@ -61,13 +61,14 @@ module fcor_sketch
     output logic                        ev_epoch
 );
 
+    // the fields that L1 decides on come last, so the lane buffer can give them a fast head
     typedef struct packed {
         logic [KEY_W-1:0]          key;
-        logic [ROWS*ROW_IDX_W-1:0] row;
         logic [SET_W-1:0]          set;
         logic [FLAGS_W-1:0]        flags;
         logic                      payload;
         logic [TIME_W-1:0]         stamp;
+        logic [ROWS*ROW_IDX_W-1:0] row;
         logic                      tick;
         logic                      has_key;
         logic                      cfg;
@@ -81,11 +82,8 @@ module fcor_sketch
         logic [TIME_W-1:0]  stamp;
     } payload_t;
 
-    localparam int ENTRY_W = $bits(entry_t);
-
-    // test_mode needs no function here: every flop is a plain scan flop
-    logic unused_test_mode;
-    assign unused_test_mode = test_mode;
+    localparam int ENTRY_W   = $bits(entry_t);
+    localparam int CONTROL_W = ROWS * ROW_IDX_W + 3;
 
     // pin registers
     logic   src_pin_valid;
@@ -131,10 +129,12 @@ module fcor_sketch
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
         fcor_lane_buffer #(
             .WIDTH (ENTRY_W),
+            .FAST  (CONTROL_W),
             .DEPTH (LANE_DEPTH)
         ) buffer (
             .clk        (core_clk),
             .rst_n      (rst_n),
+            .test_enable (test_mode),
             .in_valid   (lane_in_valid[l]),
             .in_data    (lane_in[l]),
             .head_valid (head_valid[l]),
@@ -154,6 +154,8 @@ module fcor_sketch
     logic             sweep_priority;
     logic [ROWS-1:0]  row_read_urgent;
     logic             hold_all;
+    // init_done drives the port alone; this copy feeds the admission logic
+    logic             cleared;
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
@@ -162,9 +164,9 @@ module fcor_sketch
     end
 
     assign sweep_done     = &row_sweep_done;
-    assign epoch_change   = init_done && (&at_tick) && sweep_done;
-    assign sweep_priority = init_done && (|at_tick) && !sweep_done;
-    assign hold_all       = !init_done || sweep_priority || (|row_read_urgent);
+    assign epoch_change   = cleared && (&at_tick) && sweep_done;
+    assign sweep_priority = cleared && (|at_tick) && !sweep_done;
+    assign hold_all       = !cleared || sweep_priority || (|row_read_urgent);
 
     // The tick entries pass in the cycle of the change, so the rows see the new epoch at once.
     logic epoch_now;
@@ -175,7 +177,7 @@ module fcor_sketch
     logic [LANES-1:0]                 keyed;
     logic [LANES-1:0]                 ready;
     logic [LANES-1:0]                 candidate;
-    logic [LANES-1:0]                 admit_row;
+    logic                             blocked;
     logic [ROWS-1:0]                  row_clash;
     logic [LANES-1:0][2:0]            wait_cycles;
     logic                             priority_lane;
@@ -197,16 +199,16 @@ module fcor_sketch
         logic unused_clash;
         assign unused_clash  = |row_clash;
         assign priority_lane = 1'b0;
+        assign blocked       = 1'b0;
         assign take          = ready;
     end else begin : gen_admit_two
         assign priority_lane = !(wait_cycles[0] > wait_cycles[1]);
+        assign blocked       = |row_clash;
         always_comb begin
             take                 = ready;
-            take[!priority_lane] = ready[!priority_lane] && !(|row_clash);
+            take[!priority_lane] = ready[!priority_lane] && !blocked;
         end
     end
-
-    assign admit_row = take & keyed;
 
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
@@ -262,7 +264,7 @@ module fcor_sketch
             .candidate_go    (candidate),
             .candidate_index (row_index[r]),
             .clash           (row_clash[r]),
-            .admit           (admit_row),
+            .blocked         (blocked),
             .write_count     (row_count[r]),
             .read_start      (row_read_start[r]),
             .read_index      (ctr_rd_index),
@@ -303,13 +305,54 @@ module fcor_sketch
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        for (int l = 0; l < LANES; l++) begin
-            l2_entry[l] <= '{key: head[l].key, set: head[l].set, flags: head[l].flags,
-                             payload: head[l].payload, stamp: head[l].stamp};
+    // The payload registers are gated per lane and stage. Each enable is a register or the
+    // head valid, a superset of the entries that move, so no gate waits for the L1 decision.
+    for (genvar l = 0; l < LANES; l++) begin : gen_payload
+        logic l2_clock;
+        logic l3_clock;
+        logic w_clock;
+
+        fcor_icg l2_gate (
+            .clk         (core_clk),
+            .enable      (head_valid[l]),
+            .test_enable (test_mode),
+            .gated_clk   (l2_clock)
+        );
+
+        fcor_icg l3_gate (
+            .clk         (core_clk),
+            .enable      (l2_keyed[l] || l2_cfg[l]),
+            .test_enable (test_mode),
+            .gated_clk   (l3_clock)
+        );
+
+        fcor_icg w_gate (
+            .clk         (core_clk),
+            .enable      (l3_keyed[l] || l3_cfg[l]),
+            .test_enable (test_mode),
+            .gated_clk   (w_clock)
+        );
+
+        payload_t l2_data;
+        payload_t l3_data;
+        payload_t w_data;
+
+        always_ff @(posedge l2_clock) begin
+            l2_data <= '{key: head[l].key, set: head[l].set, flags: head[l].flags,
+                         payload: head[l].payload, stamp: head[l].stamp};
         end
-        l3_entry <= l2_entry;
-        w_entry  <= l3_entry;
+
+        always_ff @(posedge l3_clock) begin
+            l3_data <= l2_entry[l];
+        end
+
+        always_ff @(posedge w_clock) begin
+            w_data <= l3_entry[l];
+        end
+
+        assign l2_entry[l] = l2_data;
+        assign l3_entry[l] = l3_data;
+        assign w_entry[l]  = w_data;
     end
 
     // in-band configuration, applied in lane order at L4
@@ -318,20 +361,39 @@ module fcor_sketch
     logic [LANES-1:0][7:0]  empty_min;
     logic [LANES-1:0][7:0]  window;
 
-    always_ff @(posedge core_clk) begin
-        for (int l = 0; l < LANES; l++) begin
+    for (genvar l = 0; l < LANES; l++) begin : gen_config
+        logic config_clock;
+
+        fcor_icg config_gate (
+            .clk         (core_clk),
+            .enable      (w_cfg[l] || !rst_n),
+            .test_enable (test_mode),
+            .gated_clk   (config_clock)
+        );
+
+        logic [15:0] lane_threshold;
+        logic [15:0] lane_syn_min;
+        logic [7:0]  lane_empty_min;
+        logic [7:0]  lane_window;
+
+        always_ff @(posedge config_clock) begin
             if (!rst_n) begin
-                threshold[l] <= THRESHOLD_RESET;
-                syn_min[l]   <= SYN_MIN_RESET;
-                empty_min[l] <= EMPTY_MIN_RESET;
-                window[l]    <= WINDOW_RESET;
-            end else if (w_cfg[l]) begin
-                threshold[l] <= w_entry[l].key[CFG_THRESHOLD_LSB +: 16];
-                syn_min[l]   <= w_entry[l].key[CFG_SYN_MIN_LSB +: 16];
-                empty_min[l] <= w_entry[l].key[CFG_EMPTY_MIN_LSB +: 8];
-                window[l]    <= w_entry[l].key[CFG_WINDOW_LSB +: 8];
+                lane_threshold <= THRESHOLD_RESET;
+                lane_syn_min   <= SYN_MIN_RESET;
+                lane_empty_min <= EMPTY_MIN_RESET;
+                lane_window    <= WINDOW_RESET;
+            end else begin
+                lane_threshold <= w_entry[l].key[CFG_THRESHOLD_LSB +: 16];
+                lane_syn_min   <= w_entry[l].key[CFG_SYN_MIN_LSB +: 16];
+                lane_empty_min <= w_entry[l].key[CFG_EMPTY_MIN_LSB +: 8];
+                lane_window    <= w_entry[l].key[CFG_WINDOW_LSB +: 8];
             end
         end
+
+        assign threshold[l] = lane_threshold;
+        assign syn_min[l]   = lane_syn_min;
+        assign empty_min[l] = lane_empty_min;
+        assign window[l]    = lane_window;
     end
 
     // L4: every row at or above the threshold means the minimum is
@@ -354,18 +416,37 @@ module fcor_sketch
         end
     end
 
-    // lookup data are valid with lk_valid only
-    always_ff @(posedge core_clk) begin
-        for (int l = 0; l < LANES; l++) begin
-            lk_key[l]       <= w_entry[l].key;
-            lk_set[l]       <= w_entry[l].set;
-            lk_flags[l]     <= w_entry[l].flags;
-            lk_payload[l]   <= w_entry[l].payload;
-            lk_time[l]      <= w_entry[l].stamp;
-            lk_syn_min[l]   <= syn_min[l];
-            lk_empty_min[l] <= empty_min[l];
-            lk_window[l]    <= window[l];
+    // lookup data are valid with lk_valid only, so they load for every keyed update
+    for (genvar l = 0; l < LANES; l++) begin : gen_lookup
+        logic lookup_clock;
+
+        fcor_icg lookup_gate (
+            .clk         (core_clk),
+            .enable      (w_keyed[l]),
+            .test_enable (test_mode),
+            .gated_clk   (lookup_clock)
+        );
+
+        payload_t    lookup;
+        logic [15:0] lookup_syn_min;
+        logic [7:0]  lookup_empty_min;
+        logic [7:0]  lookup_window;
+
+        always_ff @(posedge lookup_clock) begin
+            lookup           <= w_entry[l];
+            lookup_syn_min   <= syn_min[l];
+            lookup_empty_min <= empty_min[l];
+            lookup_window    <= window[l];
         end
+
+        assign lk_key[l]       = lookup.key;
+        assign lk_set[l]       = lookup.set;
+        assign lk_flags[l]     = lookup.flags;
+        assign lk_payload[l]   = lookup.payload;
+        assign lk_time[l]      = lookup.stamp;
+        assign lk_syn_min[l]   = lookup_syn_min;
+        assign lk_empty_min[l] = lookup_empty_min;
+        assign lk_window[l]    = lookup_window;
     end
 
     // credits, events, status
@@ -374,6 +455,7 @@ module fcor_sketch
             src_credit     <= 1'b0;
             dst_credit     <= 1'b0;
             init_done      <= 1'b0;
+            cleared        <= 1'b0;
             ev_update      <= '0;
             ev_conflict    <= '0;
             ev_sweep_stall <= 1'b0;
@@ -383,6 +465,7 @@ module fcor_sketch
             src_credit     <= take[0];
             dst_credit     <= (LANES == 2) ? take[LANES-1] : 1'b0;
             init_done      <= &row_clear_done;
+            cleared        <= &row_clear_done;
             ev_update      <= take & keyed;
             ev_conflict    <= ready & keyed & ~take;
             ev_sweep_stall <= sweep_priority;

@@ -18,7 +18,7 @@ module fcor_sketch_row #(
     input  logic [LANES-1:0]       candidate_go,
     input  logic [LANES-1:0][9:0]  candidate_index,
     output logic                   clash,
-    input  logic [LANES-1:0]       admit,
+    input  logic                   blocked,
     output logic [LANES-1:0][15:0] write_count,
     input  logic                   read_start,
     input  logic [9:0]             read_index,
@@ -45,16 +45,13 @@ module fcor_sketch_row #(
     // lane inputs, padded to two lanes
     logic [NL-1:0]      go;
     logic [NL-1:0][9:0] index;
-    logic [NL-1:0]      enter;
 
     always_comb begin
         go    = '0;
         index = '0;
-        enter = '0;
         for (int l = 0; l < LANES; l++) begin
             go[l]    = candidate_go[l];
             index[l] = candidate_index[l];
-            enter[l] = admit[l];
         end
     end
 
@@ -63,7 +60,6 @@ module fcor_sketch_row #(
     logic [NL-1:0][7:0]  l2_addr;
     logic [NL-1:0][1:0]  l2_ctr;
     logic [NL-1:0][7:0]  l2_add;
-    logic [NL-1:0]       l2_halve;
     logic [NL-1:0][3:0]  l2_select;
     logic [NL-1:0]       l2_snap;
     logic [NL-1:0][63:0] l2_snap_value;
@@ -191,9 +187,8 @@ module fcor_sketch_row #(
     logic [NL-1:0][3:0]  select;
     logic [NL-1:0]       snap;
     logic [NL-1:0][63:0] snap_value;
-    logic [NL-1:0]       tag_old;
 
-    assign merged = enter[0] && enter[1] && same_addr;
+    assign merged = !blocked && go[0] && go[1] && same_addr;
 
     always_comb begin
         for (int l = 0; l < NL; l++) begin
@@ -217,21 +212,25 @@ module fcor_sketch_row #(
             end else begin
                 snap_value[l] = buffer_value[bank[l]];
             end
-            tag_old[l] = (tag[addr[l]] != epoch);
         end
     end
 
     // L1 write plan: one port and one posted entry per bank, three cycles ahead
-    logic [NL-1:0]      to_port;
-    logic [NL-1:0]      to_park;
-    logic [NB-1:0]      drain;
-    logic [NB-1:0]      busy;
-    logic [NB-1:0]      plan_valid_next;
-    logic [NB-1:0][5:0] plan_word_next;
+    // The clash of the four rows arrives last, so the plan is made both with and without the
+    // second lane and the clash only selects between the two.
+    typedef struct packed {
+        logic [NL-1:0]      to_port;
+        logic [NL-1:0]      to_park;
+        logic [NB-1:0]      drain;
+        logic [NB-1:0]      busy;
+        logic [NB-1:0]      valid_next;
+        logic [NB-1:0][5:0] word_next;
+    } plan_t;
 
-    always_comb begin
-        to_port = '0;
-        to_park = '0;
+    function automatic plan_t plan_writes(input logic [NL-1:0] entering, input logic merging);
+        plan_t plan;
+        plan.to_port = '0;
+        plan.to_park = '0;
         for (int b = 0; b < NB; b++) begin
             logic [NL-1:0] write_new;
             logic [NL-1:0] replaces;
@@ -239,8 +238,8 @@ module fcor_sketch_row #(
             logic [NL-1:0] port_lane;
             logic [NL-1:0] park_lane;
             logic          park_one;
-            write_new[0] = enter[0] && (bank[0] == 2'(b));
-            write_new[1] = enter[1] && (bank[1] == 2'(b)) && !merged;
+            write_new[0] = entering[0] && (bank[0] == 2'(b));
+            write_new[1] = entering[1] && (bank[1] == 2'(b)) && !merging;
             for (int l = 0; l < NL; l++) begin
                 replaces[l] = write_new[l] && plan_valid[b] && (plan_word[b] == word[l]);
             end
@@ -265,14 +264,46 @@ module fcor_sketch_row #(
             end else begin
                 port_lane = write_new;
             end
-            drain[b]           = old;
-            busy[b]            = old || (|port_lane);
-            plan_valid_next[b] = |park_lane;
-            plan_word_next[b]  = park_lane[0] ? word[0] : word[1];
-            to_port            = to_port | port_lane;
-            to_park            = to_park | park_lane;
+            plan.drain[b]      = old;
+            plan.busy[b]       = old || (|port_lane);
+            plan.valid_next[b] = |park_lane;
+            plan.word_next[b]  = park_lane[0] ? word[0] : word[1];
+            plan.to_port       = plan.to_port | port_lane;
+            plan.to_park       = plan.to_park | park_lane;
         end
+        return plan;
+    endfunction
+
+    logic [NL-1:0] enter_open;
+    logic [NL-1:0] enter_shut;
+    logic [NL-1:0] enter;
+    plan_t         plan_open;
+    plan_t         plan_shut;
+    plan_t         plan_next;
+
+    always_comb begin
+        enter_open = go;
+        enter_shut = go;
+        enter_shut[!priority_lane] = 1'b0;
+        plan_open  = plan_writes(enter_open, go[0] && go[1] && same_addr);
+        plan_shut  = plan_writes(enter_shut, 1'b0);
+        enter      = blocked ? enter_shut : enter_open;
+        plan_next  = blocked ? plan_shut : plan_open;
     end
+
+    logic [NL-1:0]      to_port;
+    logic [NL-1:0]      to_park;
+    logic [NB-1:0]      drain;
+    logic [NB-1:0]      busy;
+    logic [NB-1:0]      plan_valid_next;
+    logic [NB-1:0][5:0] plan_word_next;
+
+    assign to_port         = plan_next.to_port;
+    assign to_park         = plan_next.to_park;
+    assign drain           = plan_next.drain;
+    assign busy            = plan_next.busy;
+    assign plan_valid_next = plan_next.valid_next;
+    assign plan_word_next  = plan_next.word_next;
 
     // bank read ports: the priority lane, the other lane, a counter read, the sweep
     logic [NB-1:0]      lane_read;
@@ -309,7 +340,15 @@ module fcor_sketch_row #(
         for (int b = 0; b < NB; b++) begin
             logic current;
             logic port_free;
-            current   = (tag[{2'(b), sweep_pointer[b]}] == epoch);
+            logic [NL-1:0] pending;
+            // a lane word that entered last cycle has its tag write still pending in L2
+            current = (tag[{2'(b), sweep_pointer[b]}] == epoch);
+            for (int l = 0; l < NL; l++) begin
+                pending[l] = l2_valid[l] && (l2_addr[l] == {2'(b), sweep_pointer[b]});
+                if (pending[l]) begin
+                    current = (l2_epoch[l] == epoch);
+                end
+            end
             port_free = !lane_read[b] && !counter_read[b] && !l3_busy[b]
                      && !(buffer_valid[b] && (buffer_word[b] == sweep_pointer[b]));
             sweep_skip[b]  = sweep_active[b] && !clearing && (sweep_wait == 2'd0) && current;
@@ -341,7 +380,6 @@ module fcor_sketch_row #(
             l2_addr[l]       <= addr[l];
             l2_ctr[l]        <= ctr[l];
             l2_add[l]        <= add[l];
-            l2_halve[l]      <= tag_old[l];
             l2_select[l]     <= select[l];
             l2_snap[l]       <= snap[l];
             l2_snap_value[l] <= snap_value[l];
@@ -351,7 +389,19 @@ module fcor_sketch_row #(
         end
     end
 
-    // L2: bank select
+    // L2: epoch tag and bank select
+    // The tags are written at the end of L2 from the L2 registers, so at L2 the array holds
+    // exactly what it held one cycle earlier with the writes done at L1.
+    logic [NL-1:0][255:0] l2_onehot;
+    logic [NL-1:0]        l2_tag;
+
+    always_comb begin
+        for (int l = 0; l < NL; l++) begin
+            l2_onehot[l] = 256'd1 << l2_addr[l];
+            l2_tag[l]    = |(l2_onehot[l] & tag);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             l3_valid <= '0;
@@ -369,7 +419,7 @@ module fcor_sketch_row #(
             l3_addr[l]   <= l2_addr[l];
             l3_ctr[l]    <= l2_ctr[l];
             l3_add[l]    <= l2_add[l];
-            l3_halve[l]  <= l2_halve[l];
+            l3_halve[l]  <= (l2_tag[l] != l2_epoch[l]);
             l3_select[l] <= l2_select[l];
             l3_epoch[l]  <= l2_epoch[l];
             l3_port[l]   <= l2_port[l];
@@ -475,18 +525,28 @@ module fcor_sketch_row #(
     end
 
     // epoch tags
+    // Lanes write their tag from the L2 registers and the sweep one cycle after its issue, so
+    // no tag decoder hangs on the L1 decision.
+    logic sweep_tag_epoch;
+
+    always_ff @(posedge clk) begin
+        sweep_tag_epoch <= epoch;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tag <= '0;
         end else begin
-            for (int l = 0; l < NL; l++) begin
-                if (enter[l]) begin
-                    tag[addr[l]] <= epoch;
+            for (int i = 0; i < 256; i++) begin
+                for (int l = 0; l < NL; l++) begin
+                    if (l2_valid[l] && l2_onehot[l][i]) begin
+                        tag[i] <= l2_epoch[l];
+                    end
                 end
             end
             for (int b = 0; b < NB; b++) begin
-                if (sweep_issue[b]) begin
-                    tag[{2'(b), sweep_pointer[b]}] <= epoch;
+                if (sweep_write[b] && !sweep_write_zero) begin
+                    tag[{2'(b), sweep_write_word[b]}] <= sweep_tag_epoch;
                 end
             end
         end

@@ -9,6 +9,8 @@ mkdir -p "$BUILD"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_sketch -Mdir "$BUILD/obj" -o tb_sketch \
     "$ROOT/rtl/common/fcor_pkg.sv" \
+    "$ROOT/tb/unit/top/fcor_kit_cells.sv" \
+    "$ROOT/rtl/common/fcor_icg.sv" \
     "$ROOT/rtl/macros/fakeregfile_64x64.sv" \
     "$ROOT/rtl/shard/fcor_regfile_64x64.sv" \
     "$ROOT/rtl/shard/fcor_lane_buffer.sv" \

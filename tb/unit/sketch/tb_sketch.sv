@@ -711,7 +711,9 @@ module tb_sketch;
             end
         endcase
 
+        // released between edges, so that flops behind clock gates see the same edge
         repeat (8) @(posedge clk);
+        @(negedge clk);
         rst_n = 1'b1;
         timeout = 0;
         while (!init_done) begin
