@@ -1,0 +1,37 @@
+# Tool commands of the flow: synthesis, place and route, simulation and equivalence.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+ASAP7_VTS ?= L R SL
+ASAP7_GROUPS := AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz OA_%VT_SS_nldm_211120.lib.gz \
+                SEQ_%VT_SS_nldm_220123.lib SIMPLE_%VT_SS_nldm_211120.lib.gz
+
+# synthesis inputs
+SYNTH_LIBS = $(foreach vt,$(ASAP7_VTS),$(foreach group,$(ASAP7_GROUPS),$(ASAP7_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+SYNTH_MACRO_LIBS = $(KIT_DIR)/lib/fakeregfile_64x64_typical.lib $(KIT_DIR)/lib/fakeram7_64x256_typical.lib
+SYNTH_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(ASAP7_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* DFFASR*
+SYNTH_EFFORT ?= medium
+SYNTH_THREADS ?= 8
+
+# $(call synthesize,TOP,FILES,SDC,OUT_DIR,PARAMETERS,BLACKBOXES)
+define synthesize
+	mkdir -p $(4)
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_PARAMETERS='$(5)' \
+	SYNTH_BLACKBOXES='$(6)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
+	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	$(GATESYN) --run-record $(4)/$(1).run.json tools/synth.tcl > $(4)/$(1).log 2>&1
+endef
+
+# place and route: OpenROAD-flow-scripts with laypnr as its engine
+PNR_VARS = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr
+
+# the place and route shell for the project's own OpenROAD Tcl scripts
+PNR_SHELL = $(LAYPNR)
