@@ -1,0 +1,79 @@
+# fcor, functional mode (ps, fF)
+
+set core_period 714
+set reg_period 10000
+
+# core_clk
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# reg_clk
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 21 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# crossings
+# The clocks are asynchronous. Every crossing is a two-flop synchronizer or data held
+# stable by a synchronized handshake, so its path is bounded by one core_clk period
+# instead of being timed as a single-cycle path, and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# test controls
+# Scan, the reset bypasses and the clock-gate test enables are off in the functional mode.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are characterized at the typical corner only, so their arcs take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# resets
+# Both resets are asserted asynchronously and released through their synchronizers,
+# so their paths into the registers are bounded like the crossings and have no hold
+# check. reg_ack also falls straight from the register reset's assertion, which is
+# asynchronous to the host by definition, so that path keeps only its register bound.
+set_max_delay $core_period -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# descriptor
+set_input_delay {*}$core_outside -max 320 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core_outside -max 320 [get_ports desc_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports desc_ready]
+
+# alert
+set_input_delay {*}$core_outside -max 285 [get_ports alert_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports alert_ready]
+set_output_delay {*}$core_outside -max 285 [get_ports {alert_valid alert_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {alert_valid alert_data[*]}]
+
+# register port
+set_input_delay {*}$reg_outside -max 5000 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_outside -max 5000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# scan data
+set_input_delay {*}$core_outside -max 320 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 320 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

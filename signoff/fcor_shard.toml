@@ -1,0 +1,40 @@
+# fcor_shard partition: sign-off configuration
+include = "signoff/fcor_shard.limits.toml"
+design = "designs/fcor_shard.json"
+
+[files]
+synth = "build/fcor_shard/synth/fcor_shard.v"
+def = "build/fcor_shard/results/asap7/fcor_shard/base/6_final.def"
+gds = "build/fcor_shard/results/asap7/fcor_shard/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/fcor_shard_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/fcor_shard_shift.sdc"]
+
+# Port budgets of the partition, from the top's timing: 70% of the period outside, in
+# both modes, so that the scan hops between abutting shards get the functional share.
+[[timing.port]]
+name = ["src_*", "dst_*", "alert_*", "mgmt_*", "init_done", "core_rst_n", "scan_in*", "scan_out*"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/kit/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/lib/fakeregfile_64x64_typical.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "build/kit/lef/fakeram7_64x256.lef"
+lib = { typical = "build/kit/lib/fakeram7_64x256_typical.lib" }
+model = ["rtl/macros/fakeram7_64x256.sv"]
