@@ -5,7 +5,8 @@
 module fcor_lane_buffer #(
     parameter int WIDTH = 218,
     parameter int FAST  = 43,
-    parameter int DEPTH = 8
+    parameter int DEPTH = 8,
+    parameter int HELD  = 1
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -14,6 +15,8 @@ module fcor_lane_buffer #(
     input  logic [WIDTH-1:0] in_data,
     output logic             head_valid,
     output logic [WIDTH-1:0] head_data,
+    output logic [HELD-1:0]  head_held,
+    output logic [FAST-1:0]  head_fast,
     input  logic             head_take
 );
 
@@ -30,13 +33,12 @@ module fcor_lane_buffer #(
 
     logic               head_full;
     logic [COPIES-1:0]  head_select;
+    logic [HELD-1:0]    held_copy;
     logic [WIDTH-1:0]   head_register;
     logic [SLOTS-1:0]   read_slot;
     logic [SLOTS-1:0]   write_slot;
     logic [COUNT_W-1:0] count;
     logic               stored;
-    logic               to_ring;
-    logic               from_ring;
     logic [WIDTH-1:0]   ring_head;
     logic [WIDTH-1:0]   slot_data [SLOTS];
 
@@ -53,35 +55,53 @@ module fcor_lane_buffer #(
         end
     end
 
-    // the pin entry queues behind a waiting head; the ring refills a taken head
-    assign to_ring   = in_valid && head_full && (stored || !head_take);
-    assign from_ring = head_full && head_take && stored;
+    // Copies of the head-full flag for the L1 logic of each row, and the head register's fast
+    // fields, so that L1 can work on the head register and the pin register side by side.
+    assign head_held = held_copy;
+    assign head_fast = head_register[FAST-1:0];
 
-    logic head_full_next;
+    // The pin entry queues behind a waiting head and the ring refills a taken head. The take
+    // comes last in the cycle, so the next state is formed for both of its values and the take
+    // only selects.
+    logic               head_full_next;
+    logic [SLOTS-1:0]   read_slot_next;
+    logic [SLOTS-1:0]   write_slot_next;
+    logic [COUNT_W-1:0] count_next;
+    logic [SLOTS-1:0]   read_slot_turned;
+    logic [SLOTS-1:0]   write_slot_turned;
 
-    assign head_full_next = head_full ? (!head_take || stored || in_valid) : (in_valid && !head_take);
+    assign read_slot_turned  = {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+    assign write_slot_turned = {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+
+    always_comb begin
+        if (head_take) begin
+            head_full_next  = head_full && (stored || in_valid);
+            read_slot_next  = (head_full && stored) ? read_slot_turned : read_slot;
+            write_slot_next = (in_valid && head_full && stored) ? write_slot_turned : write_slot;
+            count_next      = (head_full && stored && !in_valid) ? count - 1'b1 : count;
+        end else begin
+            head_full_next  = head_full || in_valid;
+            read_slot_next  = read_slot;
+            write_slot_next = (in_valid && head_full) ? write_slot_turned : write_slot;
+            count_next      = (in_valid && head_full) ? count + 1'b1 : count;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head_full   <= 1'b0;
             head_select <= '0;
+            held_copy   <= '0;
             read_slot   <= SLOTS'(1);
             write_slot  <= SLOTS'(1);
             count       <= '0;
         end else begin
             head_full   <= head_full_next;
             head_select <= {COPIES{head_full_next}};
-            if (from_ring) begin
-                read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
-            end
-            if (to_ring) begin
-                write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
-            end
-            if (to_ring && !from_ring) begin
-                count <= count + 1'b1;
-            end else if (from_ring && !to_ring) begin
-                count <= count - 1'b1;
-            end
+            held_copy   <= {HELD{head_full_next}};
+            read_slot   <= read_slot_next;
+            write_slot  <= write_slot_next;
+            count       <= count_next;
         end
     end
 

@@ -101,6 +101,15 @@ module fcor_sketch
         end
     end
 
+    // A second copy of the control fields feeds only the L1 logic, away from the lane buffer.
+    logic [CONTROL_W-1:0] src_pin_control;
+    logic [CONTROL_W-1:0] dst_pin_control;
+
+    always_ff @(posedge core_clk) begin
+        src_pin_control <= {src_row, src_tick, src_has_key, src_cfg};
+        dst_pin_control <= {dst_row, dst_tick, dst_has_key, dst_cfg};
+    end
+
     always_ff @(posedge core_clk) begin
         src_pin <= '{key: src_key, row: src_row, set: src_set, flags: src_flags,
                      payload: src_payload, stamp: src_time, tick: src_tick,
@@ -116,21 +125,27 @@ module fcor_sketch
     logic   [LANES-1:0] head_valid;
     entry_t [LANES-1:0] head;
     logic   [LANES-1:0] take;
+    logic   [LANES-1:0][CONTROL_W-1:0] pin_control;
+    logic   [LANES-1:0][CONTROL_W-1:0] head_control;
+    logic   [LANES-1:0][4*ROWS:0]      held;
 
     if (LANES == 1) begin : gen_one_lane
         // a single lane takes both buses; the top never drives both in one cycle
         assign lane_in_valid[0] = src_pin_valid || dst_pin_valid;
         assign lane_in[0]       = src_pin_valid ? src_pin : dst_pin;
+        assign pin_control[0]   = src_pin_valid ? src_pin_control : dst_pin_control;
     end else begin : gen_two_lanes
         assign lane_in_valid = {dst_pin_valid, src_pin_valid};
         assign lane_in       = {dst_pin, src_pin};
+        assign pin_control   = {dst_pin_control, src_pin_control};
     end
 
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
         fcor_lane_buffer #(
             .WIDTH (ENTRY_W),
             .FAST  (CONTROL_W),
-            .DEPTH (LANE_DEPTH)
+            .DEPTH (LANE_DEPTH),
+            .HELD  (4 * ROWS + 1)
         ) buffer (
             .clk        (core_clk),
             .rst_n      (rst_n),
@@ -139,6 +154,8 @@ module fcor_sketch
             .in_data    (lane_in[l]),
             .head_valid (head_valid[l]),
             .head_data  (head[l]),
+            .head_held  (held[l]),
+            .head_fast  (head_control[l]),
             .head_take  (take[l])
         );
     end
@@ -157,9 +174,19 @@ module fcor_sketch
     // init_done drives the port alone; this copy feeds the admission logic
     logic             cleared;
 
+    // L1 control fields, from the head register or the pin copy by the sketch's own select copy
+    logic [LANES-1:0] head_tick;
+    logic [LANES-1:0] head_has_key;
+    logic [LANES-1:0] head_cfg;
+
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            at_tick[l] = head_valid[l] && head[l].tick && !tick_passed[l];
+            logic [2:0] control;
+            control         = held[l][4*ROWS] ? head_control[l][2:0] : pin_control[l][2:0];
+            head_tick[l]    = control[2];
+            head_has_key[l] = control[1];
+            head_cfg[l]     = control[0];
+            at_tick[l]      = head_valid[l] && head_tick[l] && !tick_passed[l];
         end
     end
 
@@ -181,15 +208,19 @@ module fcor_sketch
     logic [ROWS-1:0]                  row_clash;
     logic [LANES-1:0][2:0]            wait_cycles;
     logic                             priority_lane;
-    logic [ROWS-1:0][LANES-1:0][9:0]  row_index;
+    logic [ROWS-1:0][LANES-1:0][9:0]  row_head;
+    logic [ROWS-1:0][LANES-1:0][9:0]  row_pin;
+    logic [ROWS-1:0][LANES-1:0][3:0]  row_held;
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            keyed[l]     = head[l].has_key && !head[l].cfg;
+            keyed[l]     = head_has_key[l] && !head_cfg[l];
             ready[l]     = head_valid[l] && !(at_tick[l] && !epoch_change) && !lq_hold[l] && !hold_all;
             candidate[l] = ready[l] && keyed[l];
             for (int r = 0; r < ROWS; r++) begin
-                row_index[r][l] = head[l].row[r*ROW_IDX_W +: ROW_IDX_W];
+                row_head[r][l] = head_control[l][3 + r*ROW_IDX_W +: ROW_IDX_W];
+                row_pin[r][l]  = pin_control[l][3 + r*ROW_IDX_W +: ROW_IDX_W];
+                row_held[r][l] = held[l][4*r +: 4];
             end
         end
     end
@@ -197,7 +228,7 @@ module fcor_sketch
     // The head that has waited longer at L1 is the older one and wins; lane 1 wins a tie.
     if (LANES == 1) begin : gen_admit_one
         logic unused_clash;
-        assign unused_clash  = |row_clash;
+        assign unused_clash  = |{row_clash, blocked};
         assign priority_lane = 1'b0;
         assign blocked       = 1'b0;
         assign take          = ready;
@@ -234,7 +265,7 @@ module fcor_sketch
                 tick_passed <= ~take;
             end else begin
                 for (int l = 0; l < LANES; l++) begin
-                    if (take[l] && head[l].tick) begin
+                    if (take[l] && head_tick[l]) begin
                         tick_passed[l] <= 1'b0;
                     end
                 end
@@ -262,9 +293,11 @@ module fcor_sketch
             .clear_done      (row_clear_done[r]),
             .priority_lane   (priority_lane),
             .candidate_go    (candidate),
-            .candidate_index (row_index[r]),
+            .candidate_held  (row_held[r]),
+            .candidate_head  (row_head[r]),
+            .candidate_pin   (row_pin[r]),
             .clash           (row_clash[r]),
-            .blocked         (blocked),
+            .clashes         ((LANES == 2) ? row_clash : '0),
             .write_count     (row_count[r]),
             .read_start      (row_read_start[r]),
             .read_index      (ctr_rd_index),
@@ -296,7 +329,7 @@ module fcor_sketch
         end else begin
             for (int l = 0; l < LANES; l++) begin
                 l2_keyed[l] <= take[l] && keyed[l];
-                l2_cfg[l]   <= take[l] && head[l].cfg;
+                l2_cfg[l]   <= take[l] && head_cfg[l];
             end
             l3_keyed <= l2_keyed;
             l3_cfg   <= l2_cfg;

@@ -16,9 +16,11 @@ module fcor_sketch_row #(
     output logic                   clear_done,
     input  logic                   priority_lane,
     input  logic [LANES-1:0]       candidate_go,
-    input  logic [LANES-1:0][9:0]  candidate_index,
+    input  logic [LANES-1:0][3:0]  candidate_held,
+    input  logic [LANES-1:0][9:0]  candidate_head,
+    input  logic [LANES-1:0][9:0]  candidate_pin,
     output logic                   clash,
-    input  logic                   blocked,
+    input  logic [3:0]             clashes,
     output logic [LANES-1:0][15:0] write_count,
     input  logic                   read_start,
     input  logic [9:0]             read_index,
@@ -36,28 +38,49 @@ module fcor_sketch_row #(
         end
     endfunction
 
-    function automatic logic [15:0] add_saturate(input logic [15:0] count, input logic [1:0] step);
-        logic [16:0] sum;
-        sum = {1'b0, count} + {15'd0, step};
-        add_saturate = sum[16] ? 16'hFFFF : sum[15:0];
+    // saturating add of 0, 1 or 2, with the step one-hot and the carries as plain AND prefixes
+    function automatic logic [15:0] step_saturate(input logic [15:0] count, input logic [2:0] step);
+        logic [15:0] plus_one;
+        logic [15:0] plus_two;
+        logic        full_one;
+        logic        full_two;
+        full_one = &count;
+        full_two = &count[15:1];
+        for (int i = 0; i < 16; i++) begin
+            plus_one[i] = (count[i] ^ ((i == 0) ? 1'b1 : &(count | ~((16'd1 << i) - 16'd1)))) | full_one;
+        end
+        plus_two[0] = count[0] | full_two;
+        for (int i = 1; i < 16; i++) begin
+            plus_two[i] = (count[i] ^ ((i == 1) ? 1'b1 : &((count >> 1) | ~((16'd1 << (i - 1)) - 16'd1)))) | full_two;
+        end
+        step_saturate = ({16{step[0]}} & count) | ({16{step[1]}} & plus_one) | ({16{step[2]}} & plus_two);
     endfunction
 
     // lane inputs, padded to two lanes
     logic [NL-1:0]      go;
-    logic [NL-1:0][9:0] index;
+    logic [NL-1:0][3:0] held;
+    logic [NL-1:0][9:0] head_index;
+    logic [NL-1:0][9:0] pin_index;
 
     always_comb begin
-        go    = '0;
-        index = '0;
+        go         = '0;
+        held       = '0;
+        head_index = '0;
+        pin_index  = '0;
         for (int l = 0; l < LANES; l++) begin
-            go[l]    = candidate_go[l];
-            index[l] = candidate_index[l];
+            go[l]         = candidate_go[l];
+            held[l]       = candidate_held[l];
+            head_index[l] = candidate_head[l];
+            pin_index[l]  = candidate_pin[l];
         end
     end
 
     // pipeline registers
     logic [NL-1:0]       l2_valid;
     logic [NL-1:0][7:0]  l2_addr;
+    logic [NL-1:0][7:0]  l2_tag_addr;
+    logic [NL-1:0][7:0]  l2_write_addr;
+    logic [NL-1:0][3:0]  l2_read_bank;
     logic [NL-1:0][1:0]  l2_ctr;
     logic [NL-1:0][7:0]  l2_add;
     logic [NL-1:0][3:0]  l2_select;
@@ -71,25 +94,26 @@ module fcor_sketch_row #(
 
     logic [NL-1:0]       l3_valid;
     logic [NL-1:0][7:0]  l3_addr;
-    logic [NL-1:0][1:0]  l3_ctr;
-    logic [NL-1:0][7:0]  l3_add;
-    logic [NL-1:0]       l3_halve;
-    logic [NL-1:0][3:0]  l3_select;
+    logic [NL-1:0][3:0]  l3_ctr;
     logic [NL-1:0][63:0] l3_base;
     logic [NL-1:0]       l3_epoch;
     logic [NL-1:0]       l3_port;
     logic [NL-1:0]       l3_park;
     logic [NB-1:0]       l3_drain;
     logic [NB-1:0]       l3_busy;
+    // one-hot value picks (write stage, history, read) x (plain, halved) and steps, per counter
+    // (two copies of the picks per counter, one for each byte, to keep their fan-out small)
+    logic [NL-1:0][7:0][9:0] l3_pick;
+    logic [NL-1:0][3:0][2:0] l3_step;
 
     logic [NL-1:0]       w_valid;
     logic [NL-1:0][7:0]  w_addr;
-    logic [NL-1:0][1:0]  w_ctr;
     logic [NL-1:0][63:0] w_value;
+    logic [NL-1:0][15:0] w_count;
     logic [NL-1:0]       w_epoch;
-    logic [NL-1:0]       w_port;
-    logic [NL-1:0]       w_park;
     logic [NB-1:0]       w_drain;
+    logic [NB-1:0][NL-1:0] w_port_bank;
+    logic [NB-1:0][NL-1:0] w_park_bank;
 
     logic [NL-1:0][63:0] history_value;
 
@@ -135,82 +159,146 @@ module fcor_sketch_row #(
         );
     end
 
-    // L1 compare
+    // L1 word: the head register or the pin register
+    logic [NL-1:0][9:0] index;
     logic [NL-1:0][1:0] bank;
     logic [NL-1:0][5:0] word;
     logic [NL-1:0][1:0] ctr;
     logic [NL-1:0][7:0] addr;
-    logic [NL-1:0][NL-1:0] match_l2;
-    logic [NL-1:0][NL-1:0] match_l3;
-    logic [NL-1:0][NL-1:0] match_w;
-    logic [NL-1:0]      match_buffer;
-    logic [NL-1:0]      match_sweep;
-    logic [NL-1:0]      hit;
+
+    always_comb begin
+        for (int l = 0; l < NL; l++) begin
+            index[l] = held[l][0] ? head_index[l] : pin_index[l];
+            addr[l]  = index[l][9:2];
+            bank[l]  = index[l][9:8];
+            word[l]  = index[l][7:2];
+            ctr[l]   = index[l][1:0];
+        end
+    end
+
+    // L1 compare
+    // Both candidate words of a lane are compared in parallel, so the compares start at the
+    // registers and the head select only picks the results.
+    typedef struct packed {
+        logic [NL-1:0] l2;
+        logic [NL-1:0] l3;
+        logic [NL-1:0] w;
+        logic [NB-1:0] buffer;
+        logic [NB-1:0] sweep;
+    } match_t;
+
+    function automatic match_t compare(input logic [7:0] candidate);
+        match_t match;
+        for (int k = 0; k < NL; k++) begin
+            match.l2[k] = l2_valid[k] && (l2_addr[k] == candidate);
+            match.l3[k] = l3_valid[k] && (l3_addr[k] == candidate);
+            match.w[k]  = w_valid[k] && (w_addr[k] == candidate);
+        end
+        for (int b = 0; b < NB; b++) begin
+            match.buffer[b] = buffer_valid[b] && ({2'(b), buffer_word[b]} == candidate);
+            match.sweep[b]  = sweep_write[b] && ({2'(b), sweep_write_word[b]} == candidate);
+        end
+        return match;
+    endfunction
+
+    match_t [NL-1:0]    match;
     logic [NL-1:0]      need_read;
     logic               same_addr;
     logic               same_bank;
 
+    // Each lane's hit and its word against the planned buffer word are also formed for both
+    // candidates as single bits, and the lane-against-lane compares for all four pairs, so
+    // that the clash only selects among them.
+    logic [NL-1:0][1:0] hit_of;
+    logic [NL-1:0][1:0] other_plan_of;
+    logic [1:0][1:0]    same_addr_of;
+    logic [1:0][1:0]    same_bank_of;
+    logic [NL-1:0]      other_plan;
+
     always_comb begin
         for (int l = 0; l < NL; l++) begin
-            addr[l] = index[l][9:2];
-            bank[l] = index[l][9:8];
-            word[l] = index[l][7:2];
-            ctr[l]  = index[l][1:0];
-            for (int k = 0; k < NL; k++) begin
-                match_l2[l][k] = l2_valid[k] && (l2_addr[k] == addr[l]);
-                match_l3[l][k] = l3_valid[k] && (l3_addr[k] == addr[l]);
-                match_w[l][k]  = w_valid[k] && (w_addr[k] == addr[l]);
+            match_t head_match;
+            match_t pin_match;
+            logic [1:0][9:0] candidate;
+            head_match = compare(head_index[l][9:2]);
+            pin_match  = compare(pin_index[l][9:2]);
+            match[l]   = held[l][3] ? head_match : pin_match;
+            candidate  = {head_index[l], pin_index[l]};
+            hit_of[l]  = {|head_match, |pin_match};
+            for (int s = 0; s < 2; s++) begin
+                other_plan_of[l][s] = plan_valid[candidate[s][9:8]]
+                                   && (plan_word[candidate[s][9:8]] != candidate[s][7:2]);
             end
-            match_buffer[l] = buffer_valid[bank[l]] && (buffer_word[bank[l]] == word[l]);
-            match_sweep[l]  = sweep_write[bank[l]] && (sweep_write_word[bank[l]] == word[l]);
-            hit[l]          = (|match_l2[l]) || (|match_l3[l]) || (|match_w[l]) || match_buffer[l]
-                           || match_sweep[l];
-            need_read[l]    = go[l] && !hit[l];
+        end
+        for (int s0 = 0; s0 < 2; s0++) begin
+            for (int s1 = 0; s1 < 2; s1++) begin
+                logic [7:0] first;
+                logic [7:0] second;
+                first  = (s0 == 1) ? head_index[0][9:2] : pin_index[0][9:2];
+                second = (s1 == 1) ? head_index[1][9:2] : pin_index[1][9:2];
+                same_addr_of[s0][s1] = (first == second);
+                same_bank_of[s0][s1] = (first[7:6] == second[7:6]);
+            end
         end
     end
 
-    // lane against lane
-    assign same_addr = (addr[0] == addr[1]);
-    assign same_bank = (bank[0] == bank[1]);
+    logic [NL-1:0] fast_hit;
 
+    always_comb begin
+        for (int l = 0; l < NL; l++) begin
+            fast_hit[l]   = held[l][1] ? hit_of[l][1] : hit_of[l][0];
+            other_plan[l] = held[l][1] ? other_plan_of[l][1] : other_plan_of[l][0];
+            need_read[l]  = go[l] && !fast_hit[l];
+        end
+        same_addr = same_addr_of[held[0][1]][held[1][1]];
+        same_bank = same_bank_of[held[0][1]][held[1][1]];
+    end
+
+    // lane against lane
+    // With both lanes in one bank, the planned word differs from the first lane's word exactly
+    // when it differs from the bank's planned word seen from the second lane.
     logic read_clash;
     logic buffer_clash;
 
     assign read_clash   = same_bank && !same_addr && need_read[0] && need_read[1];
-    assign buffer_clash = same_bank && !same_addr && go[0] && go[1] && plan_valid[bank[0]]
-                       && (plan_word[bank[0]] != word[0]) && (plan_word[bank[0]] != word[1]);
+    assign buffer_clash = same_bank && !same_addr && go[0] && go[1] && other_plan[0] && other_plan[1];
     assign clash        = read_clash || buffer_clash;
 
-    // L1 forwarding selects and increments
-    logic                merged;
+    // Every row ORs the clashes of all four on its own, so the admission decision fans out
+    // from four local gates instead of one net across the shard.
+    logic blocked;
+
+    assign blocked = |clashes;
+
+    // L1 forwarding selects and increments, the increments made for both outcomes of the clash
+    logic [NL-1:0][7:0]  add_open;
+    logic [NL-1:0][7:0]  add_shut;
     logic [NL-1:0][7:0]  add;
     logic [NL-1:0][3:0]  select;
     logic [NL-1:0]       snap;
     logic [NL-1:0][63:0] snap_value;
 
-    assign merged = !blocked && go[0] && go[1] && same_addr;
-
     always_comb begin
         for (int l = 0; l < NL; l++) begin
             for (int k = 0; k < 4; k++) begin
-                add[l][k*2 +: 2] = 2'((ctr[l] == 2'(k)) ? 1 : 0)
-                                 + 2'((merged && (ctr[1-l] == 2'(k))) ? 1 : 0);
+                add_shut[l][k*2 +: 2] = 2'((ctr[l] == 2'(k)) ? 1 : 0);
+                add_open[l][k*2 +: 2] = 2'((ctr[l] == 2'(k)) ? 1 : 0)
+                                      + 2'((go[0] && go[1] && same_addr && (ctr[1-l] == 2'(k))) ? 1 : 0);
             end
-            select[l][0] = match_l2[l][0];
-            select[l][1] = !match_l2[l][0] && match_l2[l][1];
-            select[l][2] = !(|match_l2[l]) && match_l3[l][0];
-            select[l][3] = !(|match_l2[l]) && !match_l3[l][0] && match_l3[l][1];
-            snap[l]      = (|match_w[l]) || match_buffer[l] || match_sweep[l];
+            add[l]       = blocked ? add_shut[l] : add_open[l];
+            select[l][0] = match[l].l2[0];
+            select[l][1] = !match[l].l2[0] && match[l].l2[1];
+            select[l][2] = !(|match[l].l2) && match[l].l3[0];
+            select[l][3] = !(|match[l].l2) && !match[l].l3[0] && match[l].l3[1];
+            snap[l]      = (|match[l].w) || (|match[l].buffer) || (|match[l].sweep);
             // The sweep writes this word at the end of the cycle, so take its value from the
             // bank's read data rather than read the word during the write.
-            if (match_sweep[l]) begin
-                snap_value[l] = halve(read_data[bank[l]]);
-            end else if (match_w[l][0]) begin
-                snap_value[l] = w_value[0];
-            end else if (match_w[l][1]) begin
-                snap_value[l] = w_value[1];
-            end else begin
-                snap_value[l] = buffer_value[bank[l]];
+            snap_value[l] = ({64{!(|match[l].sweep) && match[l].w[0]}} & w_value[0])
+                          | ({64{!(|match[l].sweep) && !match[l].w[0] && match[l].w[1]}} & w_value[1]);
+            for (int b = 0; b < NB; b++) begin
+                snap_value[l] = snap_value[l]
+                              | ({64{match[l].sweep[b]}} & halve(read_data[b]))
+                              | ({64{!(|match[l].sweep) && !(|match[l].w) && match[l].buffer[b]}} & buffer_value[b]);
             end
         end
     end
@@ -255,7 +343,7 @@ module fcor_sketch_row #(
                 end else if (replaces[1]) begin
                     park_one = 1'b1;
                 end else begin
-                    park_one = hit[1] || !hit[0];
+                    park_one = fast_hit[1] || !fast_hit[0];
                 end
                 park_lane[park_one]  = 1'b1;
                 port_lane[!park_one] = 1'b1;
@@ -291,45 +379,38 @@ module fcor_sketch_row #(
         plan_next  = blocked ? plan_shut : plan_open;
     end
 
-    logic [NL-1:0]      to_port;
-    logic [NL-1:0]      to_park;
-    logic [NB-1:0]      drain;
-    logic [NB-1:0]      busy;
-    logic [NB-1:0]      plan_valid_next;
-    logic [NB-1:0][5:0] plan_word_next;
-
-    assign to_port         = plan_next.to_port;
-    assign to_park         = plan_next.to_park;
-    assign drain           = plan_next.drain;
-    assign busy            = plan_next.busy;
-    assign plan_valid_next = plan_next.valid_next;
-    assign plan_word_next  = plan_next.word_next;
-
     // bank read ports: the priority lane, the other lane, a counter read, the sweep
-    logic [NB-1:0]      lane_read;
-    logic [NB-1:0][5:0] lane_read_word;
-    logic [NB-1:0]      counter_read;
-    logic [7:0]         counter_addr;
+    // The address is an AND-OR of registers (the two candidate words of each lane, the counter
+    // address and the sweep pointer); only its selects come from the compare.
+    logic [NB-1:0]         lane_read;
+    logic [NB-1:0][NL-1:0] lane_pick;
+    logic [NB-1:0]         counter_read;
+    logic [7:0]            counter_addr;
 
     always_comb begin
         for (int b = 0; b < NB; b++) begin
-            logic first_read;
-            logic second_read;
-            first_read  = need_read[priority_lane] && (bank[priority_lane] == 2'(b));
-            second_read = need_read[!priority_lane] && (bank[!priority_lane] == 2'(b));
-            lane_read[b]      = first_read || second_read;
-            lane_read_word[b] = first_read ? word[priority_lane] : word[!priority_lane];
+            logic [NL-1:0] wants;
+            for (int l = 0; l < NL; l++) begin
+                wants[l] = need_read[l] && (bank[l] == 2'(b));
+            end
+            lane_pick[b][0] = wants[0] && (!priority_lane || !wants[1]);
+            lane_pick[b][1] = wants[1] && (priority_lane || !wants[0]);
+            lane_read[b]    = |wants;
         end
     end
 
     always_comb begin
         for (int b = 0; b < NB; b++) begin
-            if (lane_read[b]) begin
-                read_address[b] = lane_read_word[b];
-            end else if (counter_read[b]) begin
-                read_address[b] = counter_addr[5:0];
-            end else begin
-                read_address[b] = sweep_pointer[b];
+            logic counter_pick;
+            logic sweep_pick;
+            counter_pick = !lane_read[b] && counter_read[b];
+            sweep_pick   = !lane_read[b] && !counter_read[b];
+            read_address[b] = ({6{counter_pick}} & counter_addr[5:0])
+                            | ({6{sweep_pick}} & sweep_pointer[b]);
+            for (int l = 0; l < NL; l++) begin
+                read_address[b] = read_address[b]
+                                | ({6{lane_pick[b][l] && held[l][2]}} & head_index[l][7:2])
+                                | ({6{lane_pick[b][l] && !held[l][2]}} & pin_index[l][7:2]);
             end
             read_enable[b] = lane_read[b] || counter_read[b] || sweep_issue[b];
         end
@@ -344,7 +425,7 @@ module fcor_sketch_row #(
             // a lane word that entered last cycle has its tag write still pending in L2
             current = (tag[{2'(b), sweep_pointer[b]}] == epoch);
             for (int l = 0; l < NL; l++) begin
-                pending[l] = l2_valid[l] && (l2_addr[l] == {2'(b), sweep_pointer[b]});
+                pending[l] = l2_valid[l] && (l2_write_addr[l] == {2'(b), sweep_pointer[b]});
                 if (pending[l]) begin
                     current = (l2_epoch[l] == epoch);
                 end
@@ -368,37 +449,41 @@ module fcor_sketch_row #(
             plan_valid <= '0;
         end else begin
             l2_valid   <= enter;
-            l2_drain   <= drain;
-            l2_busy    <= busy;
-            plan_valid <= plan_valid_next;
+            l2_drain   <= plan_next.drain;
+            l2_busy    <= plan_next.busy;
+            plan_valid <= plan_next.valid_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        plan_word <= plan_word_next;
+        plan_word <= plan_next.word_next;
         for (int l = 0; l < NL; l++) begin
             l2_addr[l]       <= addr[l];
+            l2_tag_addr[l]   <= addr[l];
+            l2_write_addr[l] <= addr[l];
+            l2_read_bank[l]  <= 4'd1 << bank[l];
             l2_ctr[l]        <= ctr[l];
             l2_add[l]        <= add[l];
             l2_select[l]     <= select[l];
             l2_snap[l]       <= snap[l];
             l2_snap_value[l] <= snap_value[l];
             l2_epoch[l]      <= epoch;
-            l2_port[l]       <= to_port[l];
-            l2_park[l]       <= to_park[l];
+            l2_port[l]       <= plan_next.to_port[l];
+            l2_park[l]       <= plan_next.to_park[l];
         end
     end
 
-    // L2: epoch tag and bank select
+    // L2: epoch tag, bank select and the L3 picks
     // The tags are written at the end of L2 from the L2 registers, so at L2 the array holds
-    // exactly what it held one cycle earlier with the writes done at L1.
-    logic [NL-1:0][255:0] l2_onehot;
-    logic [NL-1:0]        l2_tag;
+    // exactly what it held one cycle earlier with the writes done at L1. The tag lookup and the
+    // tag write use address copies of their own, away from the L1 compares.
+    logic [NL-1:0] l2_tag;
+    logic [NL-1:0] l2_halve;
 
     always_comb begin
         for (int l = 0; l < NL; l++) begin
-            l2_onehot[l] = 256'd1 << l2_addr[l];
-            l2_tag[l]    = |(l2_onehot[l] & tag);
+            l2_tag[l]   = tag[l2_tag_addr[l]];
+            l2_halve[l] = (l2_tag[l] != l2_epoch[l]);
         end
     end
 
@@ -416,44 +501,70 @@ module fcor_sketch_row #(
 
     always_ff @(posedge clk) begin
         for (int l = 0; l < NL; l++) begin
-            l3_addr[l]   <= l2_addr[l];
-            l3_ctr[l]    <= l2_ctr[l];
-            l3_add[l]    <= l2_add[l];
-            l3_halve[l]  <= (l2_tag[l] != l2_epoch[l]);
-            l3_select[l] <= l2_select[l];
-            l3_epoch[l]  <= l2_epoch[l];
-            l3_port[l]   <= l2_port[l];
-            l3_park[l]   <= l2_park[l];
-            l3_base[l]   <= l2_snap[l] ? l2_snap_value[l] : read_data[l2_addr[l][7:6]];
-        end
-    end
-
-    // L3: forward, halve, add
-    logic [NL-1:0][63:0] source;
-    logic [NL-1:0][63:0] result;
-
-    always_comb begin
-        for (int l = 0; l < NL; l++) begin
-            logic [63:0] value;
-            value = ({64{l3_select[l][0]}} & w_value[0])
-                  | ({64{l3_select[l][1]}} & w_value[1])
-                  | ({64{l3_select[l][2]}} & history_value[0])
-                  | ({64{l3_select[l][3]}} & history_value[1])
-                  | ({64{!(|l3_select[l])}} & l3_base[l]);
-            source[l] = l3_halve[l] ? halve(value) : value;
+            logic [4:0]  source;
+            logic [63:0] read_word;
+            source = {!(|l2_select[l]), l2_select[l][3], l2_select[l][2], l2_select[l][1], l2_select[l][0]};
+            read_word = '0;
+            for (int b = 0; b < NB; b++) begin
+                read_word = read_word | ({64{l2_read_bank[l][b]}} & read_data[b]);
+            end
+            l3_addr[l]  <= l2_addr[l];
+            l3_ctr[l]   <= 4'd1 << l2_ctr[l];
+            l3_epoch[l] <= l2_epoch[l];
+            l3_port[l]  <= l2_port[l];
+            l3_park[l]  <= l2_park[l];
+            l3_base[l]  <= l2_snap[l] ? l2_snap_value[l] : read_word;
+            for (int k = 0; k < 8; k++) begin
+                l3_pick[l][k] <= {source & {5{l2_halve[l]}}, source & {5{!l2_halve[l]}}};
+            end
             for (int k = 0; k < 4; k++) begin
-                result[l][k*16 +: 16] = add_saturate(source[l][k*16 +: 16], l3_add[l][k*2 +: 2]);
+                l3_step[l][k] <= 3'd1 << l2_add[l][k*2 +: 2];
             end
         end
     end
 
+    // L3: forward, halve, add
+    logic [NL-1:0][63:0] result;
+    logic [NL-1:0][15:0] count;
+
+    always_comb begin
+        for (int l = 0; l < NL; l++) begin
+            logic [4:0][63:0] value;
+            value = {l3_base[l], history_value[1], history_value[0], w_value[1], w_value[0]};
+            count[l] = '0;
+            for (int k = 0; k < 4; k++) begin
+                logic [15:0] base;
+                base = '0;
+                for (int s = 0; s < 5; s++) begin
+                    logic [15:0] plain;
+                    logic [15:0] halved;
+                    plain  = {{8{l3_pick[l][2*k+1][s]}}, {8{l3_pick[l][2*k][s]}}};
+                    halved = {{8{l3_pick[l][2*k+1][5+s]}}, {8{l3_pick[l][2*k][5+s]}}};
+                    base = base | (plain & value[s][k*16 +: 16])
+                                | (halved & {1'b0, value[s][k*16+1 +: 15]});
+                end
+                result[l][k*16 +: 16] = step_saturate(base, l3_step[l][k]);
+                count[l] = count[l] | ({16{l3_ctr[l][k]}} & result[l][k*16 +: 16]);
+            end
+        end
+    end
+
+    // L3 to the write stage, with each bank's write-port and buffer selects decoded a cycle early
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            w_valid <= '0;
-            w_drain <= '0;
+            w_valid     <= '0;
+            w_drain     <= '0;
+            w_port_bank <= '0;
+            w_park_bank <= '0;
         end else begin
             w_valid <= l3_valid;
             w_drain <= l3_drain;
+            for (int b = 0; b < NB; b++) begin
+                for (int l = 0; l < NL; l++) begin
+                    w_port_bank[b][l] <= l3_valid[l] && l3_port[l] && (l3_addr[l][7:6] == 2'(b));
+                    w_park_bank[b][l] <= l3_valid[l] && l3_park[l] && (l3_addr[l][7:6] == 2'(b));
+                end
+            end
         end
     end
 
@@ -461,58 +572,51 @@ module fcor_sketch_row #(
         history_value <= w_value;
         for (int l = 0; l < NL; l++) begin
             w_addr[l]  <= l3_addr[l];
-            w_ctr[l]   <= l3_ctr[l];
             w_value[l] <= result[l];
+            w_count[l] <= count[l];
             w_epoch[l] <= l3_epoch[l];
-            w_port[l]  <= l3_port[l];
-            w_park[l]  <= l3_park[l];
         end
     end
 
     always_comb begin
         write_count = '0;
         for (int l = 0; l < LANES; l++) begin
-            write_count[l] = w_value[l][w_ctr[l]*16 +: 16];
+            write_count[l] = w_count[l];
         end
     end
 
     // L4: write port and posted buffer
     always_comb begin
         for (int b = 0; b < NB; b++) begin
-            logic [NL-1:0] port_lane;
-            for (int l = 0; l < NL; l++) begin
-                port_lane[l] = w_valid[l] && w_port[l] && (w_addr[l][7:6] == 2'(b));
-            end
-            write_enable[b] = (|port_lane) || w_drain[b] || sweep_write[b];
-            if (port_lane[0]) begin
-                write_address[b] = w_addr[0][5:0];
-                write_data[b]    = w_value[0];
-            end else if (port_lane[1]) begin
-                write_address[b] = w_addr[1][5:0];
-                write_data[b]    = w_value[1];
-            end else if (w_drain[b]) begin
-                write_address[b] = buffer_word[b];
-                write_data[b]    = buffer_value[b];
-            end else begin
-                write_address[b] = sweep_write_word[b];
-                write_data[b]    = sweep_write_zero ? 64'd0 : halve(read_data[b]);
-            end
+            logic first_port;
+            logic second_port;
+            logic drain_port;
+            logic sweep_port;
+            first_port  = w_port_bank[b][0];
+            second_port = w_port_bank[b][1] && !w_port_bank[b][0];
+            drain_port  = w_drain[b] && !(|w_port_bank[b]);
+            sweep_port  = !w_drain[b] && !(|w_port_bank[b]);
+            write_enable[b]  = (|w_port_bank[b]) || w_drain[b] || sweep_write[b];
+            write_address[b] = ({6{first_port}} & w_addr[0][5:0])
+                             | ({6{second_port}} & w_addr[1][5:0])
+                             | ({6{drain_port}} & buffer_word[b])
+                             | ({6{sweep_port}} & sweep_write_word[b]);
+            write_data[b]    = ({64{first_port}} & w_value[0])
+                             | ({64{second_port}} & w_value[1])
+                             | ({64{drain_port}} & buffer_value[b])
+                             | ({64{sweep_port && !sweep_write_zero}} & halve(read_data[b]));
         end
     end
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < NB; b++) begin
-            logic [NL-1:0] park_lane;
-            for (int l = 0; l < NL; l++) begin
-                park_lane[l] = w_valid[l] && w_park[l] && (w_addr[l][7:6] == 2'(b));
-            end
             if (!rst_n) begin
                 buffer_valid[b] <= 1'b0;
             end else begin
-                buffer_valid[b] <= |park_lane;
+                buffer_valid[b] <= |w_park_bank[b];
             end
             // a posted word lives one cycle unless posted again, so the buffer needs no hold
-            if (park_lane[0]) begin
+            if (w_park_bank[b][0]) begin
                 buffer_word[b]  <= w_addr[0][5:0];
                 buffer_value[b] <= w_value[0];
                 buffer_epoch[b] <= w_epoch[0];
@@ -539,7 +643,7 @@ module fcor_sketch_row #(
         end else begin
             for (int i = 0; i < 256; i++) begin
                 for (int l = 0; l < NL; l++) begin
-                    if (l2_valid[l] && l2_onehot[l][i]) begin
+                    if (l2_valid[l] && (l2_write_addr[l] == 8'(i))) begin
                         tag[i] <= l2_epoch[l];
                     end
                 end
@@ -598,10 +702,12 @@ module fcor_sketch_row #(
     end
 
     // counter read for management
+    // The matches against the write stage and the posted buffer are registered one cycle
+    // ahead (against L3 and the write stage), so only registers select the 64-bit sources.
     logic       read_pending;
     logic       read_issued;
     logic       read_epoch;
-    logic [1:0] read_ctr;
+    logic [3:0] read_ctr;
     logic [5:0] read_wait;
     logic       read_in_flight;
     logic [NL-1:0] read_match_w;
@@ -609,9 +715,27 @@ module fcor_sketch_row #(
     logic       read_match_sweep;
     logic       take_write;
     logic       take_buffer;
+    logic       startable;
     logic       start_read;
-    logic [63:0] taken_value;
+    logic [15:0] taken_value;
     logic        taken_epoch;
+    logic [7:0]  counter_addr_next;
+
+    assign counter_addr_next = read_start ? read_index[9:2] : counter_addr;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_match_w      <= '0;
+            read_match_buffer <= 1'b0;
+        end else begin
+            for (int l = 0; l < NL; l++) begin
+                read_match_w[l] <= l3_valid[l] && (l3_addr[l] == counter_addr_next);
+            end
+            read_match_buffer <= (w_park_bank[counter_addr_next[7:6]][0] && (w_addr[0] == counter_addr_next))
+                              || (!w_park_bank[counter_addr_next[7:6]][0] && w_park_bank[counter_addr_next[7:6]][1]
+                                  && (w_addr[1] == counter_addr_next));
+        end
+    end
 
     always_comb begin
         read_in_flight = 1'b0;
@@ -619,30 +743,46 @@ module fcor_sketch_row #(
             read_in_flight = read_in_flight
                           || (l2_valid[l] && (l2_addr[l] == counter_addr))
                           || (l3_valid[l] && (l3_addr[l] == counter_addr));
-            read_match_w[l] = w_valid[l] && (w_addr[l] == counter_addr);
         end
-        read_match_buffer = buffer_valid[counter_addr[7:6]]
-                         && (buffer_word[counter_addr[7:6]] == counter_addr[5:0]);
-        read_match_sweep  = sweep_write[counter_addr[7:6]]
-                         && (sweep_write_word[counter_addr[7:6]] == counter_addr[5:0]);
+        read_match_sweep = sweep_write[counter_addr[7:6]]
+                        && (sweep_write_word[counter_addr[7:6]] == counter_addr[5:0]);
         take_write  = read_pending && !read_issued && !read_in_flight && (|read_match_w);
         take_buffer = read_pending && !read_issued && !read_in_flight && !(|read_match_w)
                    && read_match_buffer;
-        start_read  = read_pending && !read_issued && !read_in_flight && !(|read_match_w)
-                   && !read_match_buffer && !read_match_sweep && !lane_read[counter_addr[7:6]];
+        startable   = read_pending && !read_issued && !read_in_flight && !(|read_match_w)
+                   && !read_match_buffer && !read_match_sweep;
+        start_read  = startable && !lane_read[counter_addr[7:6]];
         counter_read = '0;
         counter_read[counter_addr[7:6]] = start_read;
+    end
+
+    // the counter is picked out of each source before the source select
+    always_comb begin
+        logic [15:0] from_read;
+        logic [15:0] from_write0;
+        logic [15:0] from_write1;
+        logic [15:0] from_buffer;
+        from_read   = '0;
+        from_write0 = '0;
+        from_write1 = '0;
+        from_buffer = '0;
+        for (int k = 0; k < 4; k++) begin
+            from_read   = from_read   | ({16{read_ctr[k]}} & read_data[counter_addr[7:6]][k*16 +: 16]);
+            from_write0 = from_write0 | ({16{read_ctr[k]}} & w_value[0][k*16 +: 16]);
+            from_write1 = from_write1 | ({16{read_ctr[k]}} & w_value[1][k*16 +: 16]);
+            from_buffer = from_buffer | ({16{read_ctr[k]}} & buffer_value[counter_addr[7:6]][k*16 +: 16]);
+        end
         if (read_issued) begin
-            taken_value = read_data[counter_addr[7:6]];
+            taken_value = from_read;
             taken_epoch = read_epoch;
         end else if (read_match_w[0]) begin
-            taken_value = w_value[0];
+            taken_value = from_write0;
             taken_epoch = w_epoch[0];
         end else if (read_match_w[1]) begin
-            taken_value = w_value[1];
+            taken_value = from_write1;
             taken_epoch = w_epoch[1];
         end else begin
-            taken_value = buffer_value[counter_addr[7:6]];
+            taken_value = from_buffer;
             taken_epoch = buffer_epoch[counter_addr[7:6]];
         end
     end
@@ -673,18 +813,18 @@ module fcor_sketch_row #(
         end
     end
 
+    // The word's tag is captured every cycle until the read issues, so the capture does not
+    // wait for the port decision; the last capture is the one of the issue cycle.
     always_ff @(posedge clk) begin
         if (read_start) begin
             counter_addr <= read_index[9:2];
-            read_ctr     <= read_index[1:0];
+            read_ctr     <= 4'd1 << read_index[1:0];
         end
-        if (start_read) begin
+        if (!read_issued) begin
             read_epoch <= tag[counter_addr];
         end
         if (take_write || take_buffer || read_issued) begin
-            logic [63:0] value;
-            value      = (taken_epoch != epoch) ? halve(taken_value) : taken_value;
-            read_value <= value[read_ctr*16 +: 16];
+            read_value <= (taken_epoch != epoch) ? {1'b0, taken_value[15:1]} : taken_value;
         end
     end
 

@@ -4,7 +4,7 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/sketch/unit}
 SEED=${SEED:-1}
-TESTS=${TESTS:-"dr1 dr2 case2 case5 dr3 tick_idle sweep_race random flood flood_gaps"}
+TESTS=${TESTS:-"dr1 dr2 case2 case5 dr3 tick_idle sweep_race sweep_pending random flood flood_gaps"}
 mkdir -p "$BUILD"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_sketch -Mdir "$BUILD/obj" -o tb_sketch \

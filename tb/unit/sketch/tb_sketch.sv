@@ -104,6 +104,7 @@ module tb_sketch;
         bit         idle;
         bit         hold_change;
         bit [1:0]   hold_value;
+        int         chase;
     } bus_item_t;
 
     bus_item_t queue [$];
@@ -190,6 +191,20 @@ module tb_sketch;
         item.idle    = 1'b0;
         item.hold_change = 1'b0;
         item.hold_value  = '0;
+        item.chase       = 0;
+        queue.push_back(item);
+    endtask
+
+    // a lane 0 key built when it is sent: in row r it takes bank r at the sweep pointer plus
+    // the offset, so that it reaches L2 as the pointer reaches its word
+    task automatic push_chase(input int offset);
+        bus_item_t item;
+        item.lane[0]     = key_item('0);
+        item.lane[1]     = no_item();
+        item.idle        = 1'b0;
+        item.hold_change = 1'b0;
+        item.hold_value  = '0;
+        item.chase       = offset;
         queue.push_back(item);
     endtask
 
@@ -200,6 +215,7 @@ module tb_sketch;
         item.idle        = 1'b1;
         item.hold_change = 1'b1;
         item.hold_value  = value;
+        item.chase       = 0;
         queue.push_back(item);
     endtask
 
@@ -210,6 +226,7 @@ module tb_sketch;
         item.idle    = 1'b1;
         item.hold_change = 1'b0;
         item.hold_value  = '0;
+        item.chase       = 0;
         for (int i = 0; i < cycles; i++) begin
             queue.push_back(item);
         end
@@ -317,6 +334,16 @@ module tb_sketch;
                 end
             end else if (can_send) begin
                 void'(queue.pop_front());
+                if (item.chase != 0) begin
+                    int pointer [4];
+                    pointer[0] = int'(dut.gen_row[0].row.sweep_pointer[0]);
+                    pointer[1] = int'(dut.gen_row[1].row.sweep_pointer[1]);
+                    pointer[2] = int'(dut.gen_row[2].row.sweep_pointer[2]);
+                    pointer[3] = int'(dut.gen_row[3].row.sweep_pointer[3]);
+                    for (int r = 0; r < 4; r++) begin
+                        item.lane[0].row[r*10 +: 10] = {2'(r), 6'(pointer[r] + item.chase), 2'($urandom)};
+                    end
+                end
                 model_apply(item);
                 for (int l = 0; l < 2; l++) begin
                     if (item.lane[l].valid) begin
@@ -393,10 +420,8 @@ module tb_sketch;
                     writers = int'(dut.gen_row[r].row.w_drain[b]) + int'(dut.gen_row[r].row.sweep_write[b]);
                     parks   = 0;
                     for (int l = 0; l < 2; l++) begin
-                        if (dut.gen_row[r].row.w_valid[l] && dut.gen_row[r].row.w_addr[l][7:6] == 2'(b)) begin
-                            writers += int'(dut.gen_row[r].row.w_port[l]);
-                            parks   += int'(dut.gen_row[r].row.w_park[l]);
-                        end
+                        writers += int'(dut.gen_row[r].row.w_port_bank[b][l]);
+                        parks   += int'(dut.gen_row[r].row.w_park_bank[b][l]);
                     end
                     if (writers > 1 || parks > 1) begin
                         $display("ERROR cycle %0d row %0d bank %0d: %0d writes, %0d posts", cycle, r, b, writers, parks);
@@ -404,6 +429,39 @@ module tb_sketch;
                     end
                     if (dut.gen_row[r].row.w_drain[b] && !dut.gen_row[r].row.buffer_valid[b]) begin
                         $display("ERROR cycle %0d row %0d bank %0d: drain of an empty buffer", cycle, r, b);
+                        errors++;
+                    end
+                end
+            end
+        end
+    end
+
+    // The sweep must never read a word for halving that an update of the current epoch has
+    // already passed L1 with, including an update still in L2 whose tag write is pending.
+    for (genvar r = 0; r < 4; r++) begin : gen_sweep_check
+        bit current_tag [256];
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                for (int i = 0; i < 256; i++) begin
+                    current_tag[i] = 1'b0;
+                end
+            end else begin
+                for (int l = 0; l < 2; l++) begin
+                    if (dut.gen_row[r].row.l2_valid[l]) begin
+                        current_tag[dut.gen_row[r].row.l2_addr[l]] = dut.gen_row[r].row.l2_epoch[l];
+                    end
+                end
+                for (int b = 0; b < 4; b++) begin
+                    if (dut.gen_row[r].row.sweep_write[b] && !dut.gen_row[r].row.sweep_write_zero) begin
+                        current_tag[{2'(b), dut.gen_row[r].row.sweep_write_word[b]}] = dut.gen_row[r].row.sweep_tag_epoch;
+                    end
+                end
+                for (int b = 0; b < 4; b++) begin
+                    if (dut.gen_row[r].row.sweep_issue[b]
+                        && current_tag[{2'(b), dut.gen_row[r].row.sweep_pointer[b]}] == dut.epoch_now) begin
+                        $display("ERROR cycle %0d row %0d bank %0d: the sweep reads word %0d, already current",
+                                 cycle, r, b, dut.gen_row[r].row.sweep_pointer[b]);
                         errors++;
                     end
                 end
@@ -599,6 +657,20 @@ module tb_sketch;
         end
     endtask
 
+    // keys that reach L2 in the cycle in which the sweep pointer of their bank reaches their
+    // word, after the key's own read has held the sweep for a cycle
+    task automatic build_sweep_pending();
+        for (int repeat_index = 0; repeat_index < 12; repeat_index++) begin
+            push_tick(no_item(), no_item());
+            push_idle(3 + repeat_index % 3);
+            for (int n = 0; n < 24; n++) begin
+                push_chase(1 + ((n + repeat_index) % 4 == 3 ? 1 : 0));
+                push_idle(1 + (n % 3));
+            end
+            push_idle(300);
+        end
+    endtask
+
     task automatic build_random();
         bit [39:0] pool [32];
         int        next_tick;
@@ -703,6 +775,7 @@ module tb_sketch;
             "tick_idle": build_tick_idle();
             "random":    build_random();
             "sweep_race": build_sweep_race();
+            "sweep_pending": build_sweep_pending();
             "flood":     build_flood(1'b0);
             "flood_gaps": build_flood(1'b1);
             default: begin
