@@ -36,7 +36,8 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results > $out_dir/$top.results.txt
 report_cell_usage > $out_dir/$top.cells.txt

@@ -23,6 +23,7 @@ SYNTH_THREADS ?= 8
 # $(call synthesize,TOP,FILES,SDC,OUT_DIR,PARAMETERS,BLACKBOXES)
 define synthesize
 	mkdir -p $(4)
+	rm -rf $(4)/stages
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_PARAMETERS='$(5)' \
 	SYNTH_BLACKBOXES='$(6)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
 	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(SYNTH_THREADS)' \
@@ -35,3 +36,33 @@ PNR_VARS = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr
 
 # the place and route shell for the project's own OpenROAD Tcl scripts
 PNR_SHELL = $(LAYPNR)
+
+# equivalence
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 900
+EQUIV_RSS_GB ?= 8
+EQUIV_SCAN_OUTPUTS := scan_out
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call equivalence,TOP,FILES,NETLIST,STAGES,WORK_DIR,PARAMETERS,BLACKBOXES,CLOCKS[,EXIT])
+# eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the
+# real work folder and reads its inputs from in/. The scan outputs leave both designs, because
+# the reference ties them off and the layout stitches them. EXIT is the exit code that passes.
+define equivalence
+	rm -rf $(5)
+	mkdir -p $(5)/in
+	$(GATESYN) --run-record $(5)/in/ref.run.json ref --top $(1) --threads $(EQUIV_THREADS) \
+	    $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) $(addprefix -G ,$(6)) $(addprefix --blackbox ,$(7)) \
+	    $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --findings $(5)/in/ref.findings -o $(5)/in/ref.v \
+	    $(2) > $(5)/ref.log 2>&1 || { tail -n 20 $(5)/ref.log; exit 1; }
+	$(PYTHON) scripts/netlist_ports.py --top $(1) $(addprefix --remove ,$(EQUIV_SCAN_OUTPUTS)) $(3) $(5)/in/net.v
+	libs=$$(realpath -e $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) && stages=$$(realpath -e $(4)) && \
+	    sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$$(printf "'%s', " $$libs | sed 's/, $$//')|" \
+	        -e 's|@CLOCKS@|$(subst $(space),$(comma)$(space),$(strip $(8)))|' -e 's|@CONTROL_RULE@|$(if $(word 2,$(8)),off,on)|' \
+	        -e "s|@STAGES@|$$stages|" -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL_S@|$(EQUIV_WALL_S)|' \
+	        -e 's|@RSS_GB@|$(EQUIV_RSS_GB)|' tools/equiv.yaml.in > $(5)/job.yaml
+	cd $$(realpath -e $(5)) && { timeout $$(($(EQUIV_WALL_S) + 300)) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    rc=$$?; grep -h 'Verdict' eqcheck.out; echo "eqcheck: $(3): exit $$rc"; test $$rc -eq $(or $(9),0); }
+endef
