@@ -67,11 +67,21 @@
       "tb/fcor_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=flood",
+      "+test=latency",
+      "+test=replay",
+      "+test=dr1_dr2",
+      "+test=dr4_dr6_epochs",
+      "+test=dr5",
+      "+test=resets"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/fcor_model.py",

@@ -56,8 +56,21 @@
     ],
     "instance": "dut.u_shard0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=flood",
+      "+test=latency",
+      "+test=replay",
+      "+test=dr1_dr2",
+      "+test=dr4_dr6_epochs",
+      "+test=dr5",
+      "+test=resets"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "inc": []
   },
   "spec": "doc/interface.rst",
   "model": "model/fcor_model.py",
