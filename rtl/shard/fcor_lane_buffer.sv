@@ -6,7 +6,8 @@ module fcor_lane_buffer #(
     parameter int WIDTH = 218,
     parameter int FAST  = 43,
     parameter int DEPTH = 8,
-    parameter int HELD  = 1
+    parameter int HELD  = 1,
+    parameter int FAST_COPIES = 1
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -17,6 +18,7 @@ module fcor_lane_buffer #(
     output logic [WIDTH-1:0] head_data,
     output logic [HELD-1:0]  head_held,
     output logic [FAST-1:0]  head_fast,
+    output logic [FAST_COPIES-1:0][FAST-1:0] head_fast_copies,
     input  logic             head_take
 );
 
@@ -128,6 +130,17 @@ module fcor_lane_buffer #(
     always_ff @(posedge head_clock) begin
         head_register <= stored ? ring_head : in_data;
     end
+
+    // copies of the fast fields, one for each group of L1 compares
+    logic [FAST_COPIES-1:0][FAST-1:0] fast_copies;
+
+    always_ff @(posedge head_clock) begin
+        for (int c = 0; c < FAST_COPIES; c++) begin
+            fast_copies[c] <= stored ? ring_head[FAST-1:0] : in_data[FAST-1:0];
+        end
+    end
+
+    assign head_fast_copies = fast_copies;
 
     // ring slots
     // A slot is written whenever the pin register holds an entry behind a full head. The slot

@@ -110,6 +110,16 @@ module fcor_sketch
         dst_pin_control <= {dst_row, dst_tick, dst_has_key, dst_cfg};
     end
 
+    // Two more copies of the row indices feed only the L1 compares, so that no copy drives
+    // more than a few of them.
+    logic [1:0][ROWS*ROW_IDX_W-1:0] src_pin_rows;
+    logic [1:0][ROWS*ROW_IDX_W-1:0] dst_pin_rows;
+
+    always_ff @(posedge core_clk) begin
+        src_pin_rows <= {2{src_row}};
+        dst_pin_rows <= {2{dst_row}};
+    end
+
     always_ff @(posedge core_clk) begin
         src_pin <= '{key: src_key, row: src_row, set: src_set, flags: src_flags,
                      payload: src_payload, stamp: src_time, tick: src_tick,
@@ -127,6 +137,8 @@ module fcor_sketch
     logic   [LANES-1:0] take;
     logic   [LANES-1:0][CONTROL_W-1:0] pin_control;
     logic   [LANES-1:0][CONTROL_W-1:0] head_control;
+    logic   [LANES-1:0][1:0][ROWS*ROW_IDX_W-1:0] pin_rows;
+    logic   [LANES-1:0][1:0][CONTROL_W-1:0]      head_copies;
     logic   [LANES-1:0][4*ROWS:0]      held;
 
     if (LANES == 1) begin : gen_one_lane
@@ -134,10 +146,12 @@ module fcor_sketch
         assign lane_in_valid[0] = src_pin_valid || dst_pin_valid;
         assign lane_in[0]       = src_pin_valid ? src_pin : dst_pin;
         assign pin_control[0]   = src_pin_valid ? src_pin_control : dst_pin_control;
+        assign pin_rows[0]      = src_pin_valid ? src_pin_rows : dst_pin_rows;
     end else begin : gen_two_lanes
         assign lane_in_valid = {dst_pin_valid, src_pin_valid};
         assign lane_in       = {dst_pin, src_pin};
         assign pin_control   = {dst_pin_control, src_pin_control};
+        assign pin_rows      = {dst_pin_rows, src_pin_rows};
     end
 
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
@@ -145,7 +159,8 @@ module fcor_sketch
             .WIDTH (ENTRY_W),
             .FAST  (CONTROL_W),
             .DEPTH (LANE_DEPTH),
-            .HELD  (4 * ROWS + 1)
+            .HELD  (4 * ROWS + 1),
+            .FAST_COPIES (2)
         ) buffer (
             .clk        (core_clk),
             .rst_n      (rst_n),
@@ -156,6 +171,7 @@ module fcor_sketch
             .head_data  (head[l]),
             .head_held  (held[l]),
             .head_fast  (head_control[l]),
+            .head_fast_copies (head_copies[l]),
             .head_take  (take[l])
         );
     end
@@ -211,6 +227,8 @@ module fcor_sketch
     logic [ROWS-1:0][LANES-1:0][9:0]  row_head;
     logic [ROWS-1:0][LANES-1:0][9:0]  row_pin;
     logic [ROWS-1:0][LANES-1:0][3:0]  row_held;
+    logic [ROWS-1:0][LANES-1:0][1:0][9:0] row_head_copies;
+    logic [ROWS-1:0][LANES-1:0][1:0][9:0] row_pin_copies;
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
@@ -221,6 +239,10 @@ module fcor_sketch
                 row_head[r][l] = head_control[l][3 + r*ROW_IDX_W +: ROW_IDX_W];
                 row_pin[r][l]  = pin_control[l][3 + r*ROW_IDX_W +: ROW_IDX_W];
                 row_held[r][l] = held[l][4*r +: 4];
+                for (int c = 0; c < 2; c++) begin
+                    row_head_copies[r][l][c] = head_copies[l][c][3 + r*ROW_IDX_W +: ROW_IDX_W];
+                    row_pin_copies[r][l][c]  = pin_rows[l][c][r*ROW_IDX_W +: ROW_IDX_W];
+                end
             end
         end
     end
@@ -288,6 +310,7 @@ module fcor_sketch
             .clk             (core_clk),
             .rst_n           (rst_n),
             .epoch           (epoch_now),
+            .epoch_held      (epoch),
             .sweep_start     (epoch_change),
             .sweep_done      (row_sweep_done[r]),
             .clear_done      (row_clear_done[r]),
@@ -296,6 +319,8 @@ module fcor_sketch
             .candidate_held  (row_held[r]),
             .candidate_head  (row_head[r]),
             .candidate_pin   (row_pin[r]),
+            .compare_head    (row_head_copies[r]),
+            .compare_pin     (row_pin_copies[r]),
             .clash           (row_clash[r]),
             .clashes         ((LANES == 2) ? row_clash : '0),
             .write_count     (row_count[r]),

@@ -11,6 +11,7 @@ module fcor_sketch_row #(
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   epoch,
+    input  logic                   epoch_held,
     input  logic                   sweep_start,
     output logic                   sweep_done,
     output logic                   clear_done,
@@ -19,6 +20,8 @@ module fcor_sketch_row #(
     input  logic [LANES-1:0][3:0]  candidate_held,
     input  logic [LANES-1:0][9:0]  candidate_head,
     input  logic [LANES-1:0][9:0]  candidate_pin,
+    input  logic [LANES-1:0][1:0][9:0] compare_head,
+    input  logic [LANES-1:0][1:0][9:0] compare_pin,
     output logic                   clash,
     input  logic [3:0]             clashes,
     output logic [LANES-1:0][15:0] write_count,
@@ -38,20 +41,47 @@ module fcor_sketch_row #(
         end
     endfunction
 
-    // saturating add of 0, 1 or 2, with the step one-hot and the carries as plain AND prefixes
+    // Saturating add of 0, 1 or 2, with the step one-hot. The carries are the ANDs of the
+    // lower bits, formed from four-bit groups so that each is two gates deep.
     function automatic logic [15:0] step_saturate(input logic [15:0] count, input logic [2:0] step);
+        logic [3:0]  group_ones;
+        logic [15:0] ones_below;
+        logic [15:0] ones_above_first;
         logic [15:0] plus_one;
         logic [15:0] plus_two;
         logic        full_one;
         logic        full_two;
-        full_one = &count;
+        for (int g = 0; g < 4; g++) begin
+            group_ones[g] = &count[g*4 +: 4];
+        end
+        for (int i = 0; i < 16; i++) begin
+            logic groups;
+            logic in_group;
+            logic from_one;
+            groups   = 1'b1;
+            in_group   = 1'b1;
+            from_one = 1'b1;
+            for (int g = 0; g < i / 4; g++) begin
+                groups = groups & group_ones[g];
+            end
+            for (int k = (i / 4) * 4; k < i; k++) begin
+                in_group = in_group & count[k];
+            end
+            ones_below[i] = groups & in_group;
+            // the ones from bit 1 up to bit i-1, for the add of two
+            for (int k = 1; k < i; k++) begin
+                from_one = from_one & count[k];
+            end
+            ones_above_first[i] = from_one;
+        end
+        full_one = &group_ones;
         full_two = &count[15:1];
         for (int i = 0; i < 16; i++) begin
-            plus_one[i] = (count[i] ^ ((i == 0) ? 1'b1 : &(count | ~((16'd1 << i) - 16'd1)))) | full_one;
+            plus_one[i] = (count[i] ^ ones_below[i]) | full_one;
         end
         plus_two[0] = count[0] | full_two;
         for (int i = 1; i < 16; i++) begin
-            plus_two[i] = (count[i] ^ ((i == 1) ? 1'b1 : &((count >> 1) | ~((16'd1 << (i - 1)) - 16'd1)))) | full_two;
+            plus_two[i] = (count[i] ^ ones_above_first[i]) | full_two;
         end
         step_saturate = ({16{step[0]}} & count) | ({16{step[1]}} & plus_one) | ({16{step[2]}} & plus_two);
     endfunction
@@ -61,36 +91,46 @@ module fcor_sketch_row #(
     logic [NL-1:0][3:0] held;
     logic [NL-1:0][9:0] head_index;
     logic [NL-1:0][9:0] pin_index;
+    logic [NL-1:0][1:0][9:0] head_copy;
+    logic [NL-1:0][1:0][9:0] pin_copy;
 
     always_comb begin
         go         = '0;
         held       = '0;
         head_index = '0;
         pin_index  = '0;
+        head_copy  = '0;
+        pin_copy   = '0;
         for (int l = 0; l < LANES; l++) begin
             go[l]         = candidate_go[l];
             held[l]       = candidate_held[l];
             head_index[l] = candidate_head[l];
             pin_index[l]  = candidate_pin[l];
+            head_copy[l]  = compare_head[l];
+            pin_copy[l]   = compare_pin[l];
         end
     end
 
     // pipeline registers
     logic [NL-1:0]       l2_valid;
     logic [NL-1:0][7:0]  l2_addr;
-    logic [NL-1:0][7:0]  l2_tag_addr;
+    logic [NL-1:0][15:0] l2_tag_high;
+    logic [NL-1:0][15:0] l2_tag_low;
+    logic [NL-1:0][15:0] l2_write_high;
+    logic [NL-1:0][15:0] l2_write_low;
     logic [NL-1:0][7:0]  l2_write_addr;
     logic [NL-1:0][3:0]  l2_read_bank;
     logic [NL-1:0][1:0]  l2_ctr;
-    logic [NL-1:0][7:0]  l2_add;
+    logic                l2_merge;
+    logic                l2_blocked;
     logic [NL-1:0][3:0]  l2_select;
     logic [NL-1:0]       l2_snap;
     logic [NL-1:0][63:0] l2_snap_value;
     logic [NL-1:0]       l2_epoch;
-    logic [NL-1:0]       l2_port;
-    logic [NL-1:0]       l2_park;
-    logic [NB-1:0]       l2_drain;
-    logic [NB-1:0]       l2_busy;
+    logic [1:0][NL-1:0]  l2_port;
+    logic [1:0][NL-1:0]  l2_park;
+    logic [1:0][NB-1:0]  l2_drain;
+    logic [1:0][NB-1:0]  l2_busy;
 
     logic [NL-1:0]       l3_valid;
     logic [NL-1:0][7:0]  l3_addr;
@@ -105,6 +145,8 @@ module fcor_sketch_row #(
     // (two copies of the picks per counter, one for each byte, to keep their fan-out small)
     logic [NL-1:0][7:0][9:0] l3_pick;
     logic [NL-1:0][3:0][2:0] l3_step;
+    // the step of the lane's own counter, for the threshold compare
+    logic [NL-1:0][2:0]  l3_count_step;
 
     logic [NL-1:0]       w_valid;
     logic [NL-1:0][7:0]  w_addr;
@@ -123,7 +165,7 @@ module fcor_sketch_row #(
     logic [NB-1:0][63:0] buffer_value;
     logic [NB-1:0]       buffer_epoch;
     logic [NB-1:0]       plan_valid;
-    logic [NB-1:0][5:0]  plan_word;
+    logic [NB-1:0]       plan_lane;
 
     // epoch tags, one per word
     logic [255:0] tag;
@@ -131,6 +173,8 @@ module fcor_sketch_row #(
     // sweep and clear
     logic [NB-1:0]      sweep_active;
     logic [NB-1:0][5:0] sweep_pointer;
+    logic [NB-1:0][7:0] sweep_high;
+    logic [NB-1:0][7:0] sweep_low;
     logic [NB-1:0]      sweep_write;
     logic [NB-1:0][5:0] sweep_write_word;
     logic               sweep_write_zero;
@@ -162,7 +206,6 @@ module fcor_sketch_row #(
     // L1 word: the head register or the pin register
     logic [NL-1:0][9:0] index;
     logic [NL-1:0][1:0] bank;
-    logic [NL-1:0][5:0] word;
     logic [NL-1:0][1:0] ctr;
     logic [NL-1:0][7:0] addr;
 
@@ -171,7 +214,6 @@ module fcor_sketch_row #(
             index[l] = held[l][0] ? head_index[l] : pin_index[l];
             addr[l]  = index[l][9:2];
             bank[l]  = index[l][9:8];
-            word[l]  = index[l][7:2];
             ctr[l]   = index[l][1:0];
         end
     end
@@ -179,7 +221,10 @@ module fcor_sketch_row #(
     // L1 compare
     // Both candidate words of a lane are compared in parallel, so the compares start at the
     // registers and the head select only picks the results.
+    // The L2 address compare without the valid also tells the planned buffer word, because
+    // that word is always the L2 address of the lane that planned it.
     typedef struct packed {
+        logic [NL-1:0] l2_equal;
         logic [NL-1:0] l2;
         logic [NL-1:0] l3;
         logic [NL-1:0] w;
@@ -187,16 +232,17 @@ module fcor_sketch_row #(
         logic [NB-1:0] sweep;
     } match_t;
 
-    function automatic match_t compare(input logic [7:0] candidate);
+    function automatic match_t compare(input logic [7:0] near, input logic [7:0] posted);
         match_t match;
         for (int k = 0; k < NL; k++) begin
-            match.l2[k] = l2_valid[k] && (l2_addr[k] == candidate);
-            match.l3[k] = l3_valid[k] && (l3_addr[k] == candidate);
-            match.w[k]  = w_valid[k] && (w_addr[k] == candidate);
+            match.l2_equal[k] = (l2_addr[k] == near);
+            match.l2[k] = l2_valid[k] && match.l2_equal[k];
+            match.l3[k] = l3_valid[k] && (l3_addr[k] == near);
+            match.w[k]  = w_valid[k] && (w_addr[k] == near);
         end
         for (int b = 0; b < NB; b++) begin
-            match.buffer[b] = buffer_valid[b] && ({2'(b), buffer_word[b]} == candidate);
-            match.sweep[b]  = sweep_write[b] && ({2'(b), sweep_write_word[b]} == candidate);
+            match.buffer[b] = buffer_valid[b] && ({2'(b), buffer_word[b]} == posted);
+            match.sweep[b]  = sweep_write[b] && ({2'(b), sweep_write_word[b]} == posted);
         end
         return match;
     endfunction
@@ -220,14 +266,17 @@ module fcor_sketch_row #(
             match_t head_match;
             match_t pin_match;
             logic [1:0][9:0] candidate;
-            head_match = compare(head_index[l][9:2]);
-            pin_match  = compare(pin_index[l][9:2]);
+            logic [1:0][NL-1:0] planned_equal;
+            head_match = compare(head_copy[l][0][9:2], head_copy[l][1][9:2]);
+            pin_match  = compare(pin_copy[l][0][9:2], pin_copy[l][1][9:2]);
             match[l]   = held[l][3] ? head_match : pin_match;
-            candidate  = {head_index[l], pin_index[l]};
-            hit_of[l]  = {|head_match, |pin_match};
+            candidate  = {head_copy[l][1], pin_copy[l][1]};
+            hit_of[l]  = {|{head_match.l2, head_match.l3, head_match.w, head_match.buffer, head_match.sweep},
+                          |{pin_match.l2, pin_match.l3, pin_match.w, pin_match.buffer, pin_match.sweep}};
+            planned_equal = {head_match.l2_equal, pin_match.l2_equal};
             for (int s = 0; s < 2; s++) begin
                 other_plan_of[l][s] = plan_valid[candidate[s][9:8]]
-                                   && (plan_word[candidate[s][9:8]] != candidate[s][7:2]);
+                                   && !planned_equal[s][plan_lane[candidate[s][9:8]]];
             end
         end
         for (int s0 = 0; s0 < 2; s0++) begin
@@ -270,22 +319,13 @@ module fcor_sketch_row #(
 
     assign blocked = |clashes;
 
-    // L1 forwarding selects and increments, the increments made for both outcomes of the clash
-    logic [NL-1:0][7:0]  add_open;
-    logic [NL-1:0][7:0]  add_shut;
-    logic [NL-1:0][7:0]  add;
+    // L1 forwarding selects
     logic [NL-1:0][3:0]  select;
     logic [NL-1:0]       snap;
     logic [NL-1:0][63:0] snap_value;
 
     always_comb begin
         for (int l = 0; l < NL; l++) begin
-            for (int k = 0; k < 4; k++) begin
-                add_shut[l][k*2 +: 2] = 2'((ctr[l] == 2'(k)) ? 1 : 0);
-                add_open[l][k*2 +: 2] = 2'((ctr[l] == 2'(k)) ? 1 : 0)
-                                      + 2'((go[0] && go[1] && same_addr && (ctr[1-l] == 2'(k))) ? 1 : 0);
-            end
-            add[l]       = blocked ? add_shut[l] : add_open[l];
             select[l][0] = match[l].l2[0];
             select[l][1] = !match[l].l2[0] && match[l].l2[1];
             select[l][2] = !(|match[l].l2) && match[l].l3[0];
@@ -312,7 +352,7 @@ module fcor_sketch_row #(
         logic [NB-1:0]      drain;
         logic [NB-1:0]      busy;
         logic [NB-1:0]      valid_next;
-        logic [NB-1:0][5:0] word_next;
+        logic [NB-1:0]      lane_next;
     } plan_t;
 
     function automatic plan_t plan_writes(input logic [NL-1:0] entering, input logic merging);
@@ -329,7 +369,7 @@ module fcor_sketch_row #(
             write_new[0] = entering[0] && (bank[0] == 2'(b));
             write_new[1] = entering[1] && (bank[1] == 2'(b)) && !merging;
             for (int l = 0; l < NL; l++) begin
-                replaces[l] = write_new[l] && plan_valid[b] && (plan_word[b] == word[l]);
+                replaces[l] = write_new[l] && plan_valid[b] && match[l].l2_equal[plan_lane[b]];
             end
             old       = plan_valid[b] && !(|replaces);
             port_lane = '0;
@@ -355,7 +395,7 @@ module fcor_sketch_row #(
             plan.drain[b]      = old;
             plan.busy[b]       = old || (|port_lane);
             plan.valid_next[b] = |park_lane;
-            plan.word_next[b]  = park_lane[0] ? word[0] : word[1];
+            plan.lane_next[b]  = !park_lane[0];
             plan.to_port       = plan.to_port | port_lane;
             plan.to_park       = plan.to_park | park_lane;
         end
@@ -367,7 +407,8 @@ module fcor_sketch_row #(
     logic [NL-1:0] enter;
     plan_t         plan_open;
     plan_t         plan_shut;
-    plan_t         plan_next;
+    logic [NB-1:0] plan_valid_next;
+    logic [NB-1:0] plan_lane_next;
 
     always_comb begin
         enter_open = go;
@@ -376,7 +417,8 @@ module fcor_sketch_row #(
         plan_open  = plan_writes(enter_open, go[0] && go[1] && same_addr);
         plan_shut  = plan_writes(enter_shut, 1'b0);
         enter      = blocked ? enter_shut : enter_open;
-        plan_next  = blocked ? plan_shut : plan_open;
+        plan_valid_next = blocked ? plan_shut.valid_next : plan_open.valid_next;
+        plan_lane_next  = blocked ? plan_shut.lane_next : plan_open.lane_next;
     end
 
     // bank read ports: the priority lane, the other lane, a counter read, the sweep
@@ -386,6 +428,7 @@ module fcor_sketch_row #(
     logic [NB-1:0][NL-1:0] lane_pick;
     logic [NB-1:0]         counter_read;
     logic [7:0]            counter_addr;
+    logic                  startable;
 
     always_comb begin
         for (int b = 0; b < NB; b++) begin
@@ -422,15 +465,27 @@ module fcor_sketch_row #(
             logic current;
             logic port_free;
             logic [NL-1:0] pending;
-            // a lane word that entered last cycle has its tag write still pending in L2
-            current = (tag[{2'(b), sweep_pointer[b]}] == epoch);
+            logic          pointed;
+            // The epoch does not change while a bank sweeps, so the registered one serves. A
+            // lane word that entered last cycle has its tag write still pending in L2.
+            pointed = 1'b0;
+            for (int h = 0; h < 8; h++) begin
+                logic row_tag;
+                row_tag = 1'b0;
+                for (int j = 0; j < 8; j++) begin
+                    row_tag = row_tag || (sweep_low[b][j] && tag[64*b + 8*h + j]);
+                end
+                pointed = pointed || (sweep_high[b][h] && row_tag);
+            end
+            current = (pointed == epoch_held);
             for (int l = 0; l < NL; l++) begin
                 pending[l] = l2_valid[l] && (l2_write_addr[l] == {2'(b), sweep_pointer[b]});
                 if (pending[l]) begin
-                    current = (l2_epoch[l] == epoch);
+                    current = (l2_epoch[l] == epoch_held);
                 end
             end
-            port_free = !lane_read[b] && !counter_read[b] && !l3_busy[b]
+            // the counter read takes a port only where no lane reads, so its start is not waited for
+            port_free = !lane_read[b] && !(startable && (counter_addr[7:6] == 2'(b))) && !l3_busy[b]
                      && !(buffer_valid[b] && (buffer_word[b] == sweep_pointer[b]));
             sweep_skip[b]  = sweep_active[b] && !clearing && (sweep_wait == 2'd0) && current;
             sweep_issue[b] = sweep_active[b] && !clearing && (sweep_wait == 2'd0) && !current && port_free;
@@ -441,35 +496,42 @@ module fcor_sketch_row #(
     assign clear_done = !clearing;
 
     // L1 to L2
+    // The plan for the write stage is registered for both outcomes of the clash and picked at
+    // L2, so the clash reaches only the registers that L1 reads again.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             l2_valid   <= '0;
+            l2_blocked <= 1'b0;
             l2_drain   <= '0;
             l2_busy    <= '0;
             plan_valid <= '0;
         end else begin
             l2_valid   <= enter;
-            l2_drain   <= plan_next.drain;
-            l2_busy    <= plan_next.busy;
-            plan_valid <= plan_next.valid_next;
+            l2_blocked <= blocked;
+            l2_drain   <= {plan_shut.drain, plan_open.drain};
+            l2_busy    <= {plan_shut.busy, plan_open.busy};
+            plan_valid <= plan_valid_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        plan_word <= plan_next.word_next;
+        plan_lane <= plan_lane_next;
+        l2_merge  <= go[0] && go[1] && same_addr && !blocked;
+        l2_port   <= {plan_shut.to_port, plan_open.to_port};
+        l2_park   <= {plan_shut.to_park, plan_open.to_park};
         for (int l = 0; l < NL; l++) begin
             l2_addr[l]       <= addr[l];
-            l2_tag_addr[l]   <= addr[l];
+            l2_tag_high[l]   <= 16'd1 << addr[l][7:4];
+            l2_tag_low[l]    <= 16'd1 << addr[l][3:0];
+            l2_write_high[l] <= 16'd1 << addr[l][7:4];
+            l2_write_low[l]  <= 16'd1 << addr[l][3:0];
             l2_write_addr[l] <= addr[l];
             l2_read_bank[l]  <= 4'd1 << bank[l];
             l2_ctr[l]        <= ctr[l];
-            l2_add[l]        <= add[l];
             l2_select[l]     <= select[l];
             l2_snap[l]       <= snap[l];
             l2_snap_value[l] <= snap_value[l];
             l2_epoch[l]      <= epoch;
-            l2_port[l]       <= plan_next.to_port[l];
-            l2_park[l]       <= plan_next.to_park[l];
         end
     end
 
@@ -482,7 +544,15 @@ module fcor_sketch_row #(
 
     always_comb begin
         for (int l = 0; l < NL; l++) begin
-            l2_tag[l]   = tag[l2_tag_addr[l]];
+            l2_tag[l] = 1'b0;
+            for (int h = 0; h < 16; h++) begin
+                logic row_tag;
+                row_tag = 1'b0;
+                for (int j = 0; j < 16; j++) begin
+                    row_tag = row_tag || (l2_tag_low[l][j] && tag[16*h + j]);
+                end
+                l2_tag[l] = l2_tag[l] || (l2_tag_high[l][h] && row_tag);
+            end
             l2_halve[l] = (l2_tag[l] != l2_epoch[l]);
         end
     end
@@ -494,8 +564,8 @@ module fcor_sketch_row #(
             l3_busy  <= '0;
         end else begin
             l3_valid <= l2_valid;
-            l3_drain <= l2_drain;
-            l3_busy  <= l2_busy;
+            l3_drain <= l2_blocked ? l2_drain[1] : l2_drain[0];
+            l3_busy  <= l2_blocked ? l2_busy[1] : l2_busy[0];
         end
     end
 
@@ -511,27 +581,29 @@ module fcor_sketch_row #(
             l3_addr[l]  <= l2_addr[l];
             l3_ctr[l]   <= 4'd1 << l2_ctr[l];
             l3_epoch[l] <= l2_epoch[l];
-            l3_port[l]  <= l2_port[l];
-            l3_park[l]  <= l2_park[l];
+            l3_port[l]  <= l2_blocked ? l2_port[1][l] : l2_port[0][l];
+            l3_park[l]  <= l2_blocked ? l2_park[1][l] : l2_park[0][l];
             l3_base[l]  <= l2_snap[l] ? l2_snap_value[l] : read_word;
             for (int k = 0; k < 8; k++) begin
                 l3_pick[l][k] <= {source & {5{l2_halve[l]}}, source & {5{!l2_halve[l]}}};
             end
             for (int k = 0; k < 4; k++) begin
-                l3_step[l][k] <= 3'd1 << l2_add[l][k*2 +: 2];
+                l3_step[l][k] <= 3'd1 << (2'((l2_ctr[l] == 2'(k)) ? 1 : 0)
+                                        + 2'((l2_merge && (l2_ctr[1-l] == 2'(k))) ? 1 : 0));
             end
+            l3_count_step[l] <= (l2_merge && (l2_ctr[0] == l2_ctr[1])) ? 3'b100 : 3'b010;
         end
     end
 
     // L3: forward, halve, add
     logic [NL-1:0][63:0] result;
     logic [NL-1:0][15:0] count;
+    logic [NL-1:0][3:0][15:0] counter_base;
 
     always_comb begin
         for (int l = 0; l < NL; l++) begin
             logic [4:0][63:0] value;
             value = {l3_base[l], history_value[1], history_value[0], w_value[1], w_value[0]};
-            count[l] = '0;
             for (int k = 0; k < 4; k++) begin
                 logic [15:0] base;
                 base = '0;
@@ -543,9 +615,22 @@ module fcor_sketch_row #(
                     base = base | (plain & value[s][k*16 +: 16])
                                 | (halved & {1'b0, value[s][k*16+1 +: 15]});
                 end
+                counter_base[l][k]    = base;
                 result[l][k*16 +: 16] = step_saturate(base, l3_step[l][k]);
-                count[l] = count[l] | ({16{l3_ctr[l][k]}} & result[l][k*16 +: 16]);
             end
+        end
+    end
+
+    // The threshold compare takes the lane's own counter before the add rather than out of
+    // the four results.
+    always_comb begin
+        for (int l = 0; l < NL; l++) begin
+            logic [15:0] own;
+            own = '0;
+            for (int k = 0; k < 4; k++) begin
+                own = own | ({16{l3_ctr[l][k]}} & counter_base[l][k]);
+            end
+            count[l] = step_saturate(own, l3_count_step[l]);
         end
     end
 
@@ -631,10 +716,12 @@ module fcor_sketch_row #(
     // epoch tags
     // Lanes write their tag from the L2 registers and the sweep one cycle after its issue, so
     // no tag decoder hangs on the L1 decision.
-    logic sweep_tag_epoch;
+    // The sweep's epoch is kept in one register per bank, so each drives only the tags of its
+    // bank. It loads the registered epoch, which equals the current one whenever a bank sweeps.
+    logic [NB-1:0] sweep_tag_epoch;
 
     always_ff @(posedge clk) begin
-        sweep_tag_epoch <= epoch;
+        sweep_tag_epoch <= {NB{epoch_held}};
     end
 
     always_ff @(posedge clk) begin
@@ -643,14 +730,14 @@ module fcor_sketch_row #(
         end else begin
             for (int i = 0; i < 256; i++) begin
                 for (int l = 0; l < NL; l++) begin
-                    if (l2_valid[l] && (l2_write_addr[l] == 8'(i))) begin
+                    if (l2_valid[l] && l2_write_high[l][i / 16] && l2_write_low[l][i % 16]) begin
                         tag[i] <= l2_epoch[l];
                     end
                 end
             end
             for (int b = 0; b < NB; b++) begin
                 if (sweep_write[b] && !sweep_write_zero) begin
-                    tag[{2'(b), sweep_write_word[b]}] <= sweep_tag_epoch;
+                    tag[{2'(b), sweep_write_word[b]}] <= sweep_tag_epoch[b];
                 end
             end
         end
@@ -701,6 +788,29 @@ module fcor_sketch_row #(
         end
     end
 
+    // The pointer is also kept as two one-hot groups of three bits, which select the word's
+    // tag for the skip test.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_high <= {NB{8'd1}};
+            sweep_low  <= {NB{8'd1}};
+        end else begin
+            for (int b = 0; b < NB; b++) begin
+                logic advance;
+                advance = clearing || (!sweep_start && (sweep_issue[b] || sweep_skip[b]));
+                if (!clearing && sweep_start) begin
+                    sweep_high[b] <= 8'd1;
+                    sweep_low[b]  <= 8'd1;
+                end else if (advance) begin
+                    sweep_low[b] <= {sweep_low[b][6:0], sweep_low[b][7]};
+                    if (sweep_low[b][7]) begin
+                        sweep_high[b] <= {sweep_high[b][6:0], sweep_high[b][7]};
+                    end
+                end
+            end
+        end
+    end
+
     // counter read for management
     // The matches against the write stage and the posted buffer are registered one cycle
     // ahead (against L3 and the write stage), so only registers select the 64-bit sources.
@@ -715,25 +825,37 @@ module fcor_sketch_row #(
     logic       read_match_sweep;
     logic       take_write;
     logic       take_buffer;
-    logic       startable;
     logic       start_read;
     logic [15:0] taken_value;
     logic        taken_epoch;
-    logic [7:0]  counter_addr_next;
+    logic [15:0] counter_high;
+    logic [7:0]  counter_near;
+    logic [15:0] counter_low;
 
-    assign counter_addr_next = read_start ? read_index[9:2] : counter_addr;
+    // matches for the held address and for a new one, picked by the start
+    function automatic logic [NL:0] read_matches(input logic [7:0] address);
+        logic [NL:0] found;
+        for (int l = 0; l < NL; l++) begin
+            found[l] = l3_valid[l] && (l3_addr[l] == address);
+        end
+        found[NL] = (w_park_bank[address[7:6]][0] && (w_addr[0] == address))
+                 || (!w_park_bank[address[7:6]][0] && w_park_bank[address[7:6]][1] && (w_addr[1] == address));
+        return found;
+    endfunction
+
+    logic [NL:0] held_matches;
+    logic [NL:0] start_matches;
+
+    assign held_matches  = read_matches(counter_addr);
+    assign start_matches = read_matches(read_index[9:2]);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_match_w      <= '0;
             read_match_buffer <= 1'b0;
         end else begin
-            for (int l = 0; l < NL; l++) begin
-                read_match_w[l] <= l3_valid[l] && (l3_addr[l] == counter_addr_next);
-            end
-            read_match_buffer <= (w_park_bank[counter_addr_next[7:6]][0] && (w_addr[0] == counter_addr_next))
-                              || (!w_park_bank[counter_addr_next[7:6]][0] && w_park_bank[counter_addr_next[7:6]][1]
-                                  && (w_addr[1] == counter_addr_next));
+            read_match_w      <= read_start ? start_matches[NL-1:0] : held_matches[NL-1:0];
+            read_match_buffer <= read_start ? start_matches[NL] : held_matches[NL];
         end
     end
 
@@ -741,11 +863,11 @@ module fcor_sketch_row #(
         read_in_flight = 1'b0;
         for (int l = 0; l < NL; l++) begin
             read_in_flight = read_in_flight
-                          || (l2_valid[l] && (l2_addr[l] == counter_addr))
-                          || (l3_valid[l] && (l3_addr[l] == counter_addr));
+                          || (l2_valid[l] && (l2_addr[l] == counter_near))
+                          || (l3_valid[l] && (l3_addr[l] == counter_near));
         end
-        read_match_sweep = sweep_write[counter_addr[7:6]]
-                        && (sweep_write_word[counter_addr[7:6]] == counter_addr[5:0]);
+        read_match_sweep = sweep_write[counter_near[7:6]]
+                        && (sweep_write_word[counter_near[7:6]] == counter_near[5:0]);
         take_write  = read_pending && !read_issued && !read_in_flight && (|read_match_w);
         take_buffer = read_pending && !read_issued && !read_in_flight && !(|read_match_w)
                    && read_match_buffer;
@@ -818,10 +940,23 @@ module fcor_sketch_row #(
     always_ff @(posedge clk) begin
         if (read_start) begin
             counter_addr <= read_index[9:2];
+            counter_near <= read_index[9:2];
+            counter_high <= 16'd1 << read_index[9:6];
+            counter_low  <= 16'd1 << read_index[5:2];
             read_ctr     <= 4'd1 << read_index[1:0];
         end
         if (!read_issued) begin
-            read_epoch <= tag[counter_addr];
+            logic counter_tag;
+            counter_tag = 1'b0;
+            for (int h = 0; h < 16; h++) begin
+                logic row_tag;
+                row_tag = 1'b0;
+                for (int j = 0; j < 16; j++) begin
+                    row_tag = row_tag || (counter_low[j] && tag[16*h + j]);
+                end
+                counter_tag = counter_tag || (counter_high[h] && row_tag);
+            end
+            read_epoch <= counter_tag;
         end
         if (take_write || take_buffer || read_issued) begin
             read_value <= (taken_epoch != epoch) ? {1'b0, taken_value[15:1]} : taken_value;
