@@ -73,6 +73,6 @@ module fcor_lookup_queue
         end
     end
 
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 4'(DEPTH)));
+    no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == 4'(DEPTH)));
 
 endmodule

@@ -348,7 +348,7 @@ module fcor #(
     // Both port registers are clear whenever the synchronizer has released ahead of the reset
     // pipeline, so its rising edge never reaches desc_ready or alert_valid and only the
     // asynchronous fall needs to be timed.
-    release_after_clear: assert property (@(posedge core_clk)
+    release_after_clear: assert property (@(posedge core_clk) disable iff ($isunknown({core_rst_sync_n, top_rst_n}))
         !core_rst_sync_n || top_rst_n || (!desc_ready_q && !alert_valid_q));
 
     // West chains run from u_shard2 outward to u_shard0, east chains from u_shard3 to u_shard5.

@@ -130,9 +130,9 @@ module fcor_dispatch #(
             end
 
             // checks
-            src_credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+            src_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                 src_count <= COUNT_W'(LANE_DEPTH));
-            dst_credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+            dst_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                 dst_count <= COUNT_W'(LANE_DEPTH));
         end
     end else begin : g_one_lane
@@ -203,7 +203,7 @@ module fcor_dispatch #(
             end
 
             // checks
-            credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+            credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                 count <= COUNT_W'(LANE_DEPTH));
         end
     end

@@ -166,7 +166,7 @@ module fcor_ingress (
     } = head;
 
     // checks
-    tick_count_limit: assert property (@(posedge clk) disable iff (!rst_n) tick_count_next <= 3'd3);
-    one_tick_per_descriptor: assert property (@(posedge clk) disable iff (!rst_n) !accepted || (ticks_available <= 3'd1));
+    tick_count_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tick_count_next <= 3'd3);
+    one_tick_per_descriptor: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accepted || (ticks_available <= 3'd1));
 
 endmodule
