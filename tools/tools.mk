@@ -37,6 +37,17 @@ PNR_VARS = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr
 # the place and route shell for the project's own OpenROAD Tcl scripts
 PNR_SHELL = $(LAYPNR)
 
+# scan shift simulation
+# $(call scan_shift_run,DIR) builds the bench that scripts/scan_shift_sim.py wrote in DIR and
+# runs it from a random start state, leaving DIR/trace.txt.
+SCAN_SIM_THREADS ?= 8
+define scan_shift_run
+	cd $(1) && $(POPPY) verilate --binary --timing -O1 -j $(SCAN_SIM_THREADS) --x-assign unique --x-initial unique \
+	    -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -Mdir obj -o scan_shift_tb -f files.f > build.log 2>&1 \
+	    || { tail -n 20 build.log; exit 1; }
+	cd $(1) && rm -f trace.txt && ./obj/scan_shift_tb +verilator+rand+reset+2 > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
+endef
+
 # equivalence
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 900
