@@ -87,3 +87,6 @@ stage, on 8 threads.
 Records: ``first_synthesis.rst`` (cell counts at both settings of LANES, and the outline)
 and ``shard_first_placement.rst`` (floorplan, bank read cycles and the paths that limit the
 shard). ``fcor_shard_placed.png`` shows the shard after placement repair.
+``top_first_placement.rst`` covers the top's floorplan and placement on the shard's trial
+views, with ``fcor_placed.png`` and ``fcor_placed_center.png``. Top cell counts and
+utilization include taps, and utilization is over the center region and both channels.

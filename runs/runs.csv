@@ -17,3 +17,17 @@ place_3,fcor_shard,2,detailed placement,82586,,71,-474.2,-1828691,,,,15.2,100,98
 place_4,fcor_shard,2,global placement,86235,,71,-166.4,-42990,,,,7.2,24,991
 place_4,fcor_shard,2,detailed placement,86281,,71,-165.3,-49963,,,,7.3,86,1016
 place_4,fcor_shard,2,placement repair,84446,,69,-80.9,-26883,,,,9.6,108,1018
+top_place_1,fcor,2,global placement,54244,8846,29.5,-997.4,-74571,,,,13.4,40,1007
+top_place_1,fcor,2,detailed placement,55860,9050,30.0,-789.5,-69215,,,,12.9,49,1007
+top_place_1,fcor,2,placement repair,54171,8839,29.3,-815.1,-33759,,,,13.0,69,1007
+top_place_2,fcor,2,placement repair,54790,8722,28.9,19.7,0,,,,14.9,115,997
+top_place_3,fcor,2,placement repair,54903,8731,28.9,17.5,0,,,,14.4,58,974
+top_place_4,fcor,2,global placement,52842,8793,29.1,-236.7,-37533,,,,13.7,24,970
+top_place_4,fcor,2,detailed placement,53646,8862,29.4,-197.4,-37764,,,,13.5,31,970
+top_place_4,fcor,2,placement repair,54042,8659,28.7,18.3,0,,,,14.7,45,970
+top_place_5,fcor,2,placement repair,52724,8762,28.5,-496.1,-18674,,,,13.6,68,965
+top_place_6,fcor,2,placement repair,52639,8497,27.7,-553.9,-23767,,,,15.3,,
+top_place_7,fcor,2,placement repair,52785,8784,28.6,-466.6,-16346,,,,12.0,90,934
+top_place_8,fcor,2,global placement,53198,8871,28.9,-993.0,-35396,,,,13.4,51,930
+top_place_8,fcor,2,detailed placement,53822,8947,29.1,-421.5,-29958,,,,13.2,70,930
+top_place_8,fcor,2,placement repair,52893,8773,28.6,-192.6,-9136,,0,,13.1,91,930

@@ -41,9 +41,10 @@ lef = "build/kit/lef/fakeram7_64x256.lef"
 lib = { typical = "build/kit/lib/fakeram7_64x256_typical.lib" }
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
-# The shard partition, hardened on its own; its views are written by its own run.
+# The shard partition, hardened on its own. Until it is routed, its LEF and Liberty are
+# trial views written from its placement (make shard-views), without its clock tree.
 [[macro]]
 name = "fcor_shard"
-lef = "build/fcor_shard/views/fcor_shard.lef"
+lef = "build/fcor_shard_views/fcor_shard.lef"
 gds = "build/fcor_shard/results/asap7/fcor_shard/base/6_final.gds"
-lib = { slow = "build/fcor_shard/views/fcor_shard_slow.lib", typical = "build/fcor_shard/views/fcor_shard_typical.lib", fast = "build/fcor_shard/views/fcor_shard_fast.lib" }
+lib = { slow = "build/fcor_shard_views/fcor_shard_slow.lib", typical = "build/fcor_shard_views/fcor_shard_typical.lib", fast = "build/fcor_shard_views/fcor_shard_fast.lib" }

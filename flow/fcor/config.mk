@@ -7,27 +7,45 @@ export DESIGN_NICKNAME = fcor
 export PLATFORM = asap7
 
 # libraries
-# The shards come in as hardened blocks, with the views that their own run writes.
+# The shards come in as hardened blocks. Until the shard is routed, their views are the
+# trial views written from its placement (make shard-views). The SRAM views are loaded
+# only so that the SDC's SRAM derates find their cells.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/fcor_shard/views/fcor_shard.lef
-export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/fcor_shard/views/fcor_shard_slow.lib
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/fcor_shard_views/fcor_shard.lef
+export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/fcor_shard_views/fcor_shard_slow.lib \
+                         $(PROJECT_DIR)/build/kit/lib/fakeregfile_64x64_typical.lib \
+                         $(PROJECT_DIR)/build/kit/lib/fakeram7_64x256_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # constraints
 export SDC_FILE = $(PROJECT_DIR)/flow/sdc/fcor_func.sdc
+export FCOR_SDC = $(SDC_FILE)
 
 # floorplan
 # The strip comes from both levels' synthesized areas (flow/scripts/outline.py).
 include $(PROJECT_DIR)/build/fcor/outline.mk
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/top_scan_swap.tcl
+
+# The end shards' outer chain inputs are tied low, by tie cells in the end strips
+# (flow/scripts/top_regions.tcl).
 
 # macros
+# The shards stand in a row, and blockages keep the shard band outside the center region
+# free of top cells.
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 1.0
+
+# power
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_bumps.tcl
 
 # routing layers
-# M7 is the only signal layer over a shard, M8 and M9 carry power.
+# M1 carries the cells' pins and rails. M7 is the only signal layer over a shard and runs
+# north-south; M8 and M9 carry power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -36,3 +54,4 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl

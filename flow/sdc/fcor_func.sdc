@@ -48,11 +48,28 @@ set reg_outside [at_mean_arrival reg_clk]
 
 # resets
 # Both resets are asserted asynchronously and released through their synchronizers,
-# so their paths into the registers are bounded like the crossings and have no hold
-# check. reg_ack also falls straight from the register reset's assertion, which is
-# asynchronous to the host by definition, so that path keeps only its register bound.
-set_max_delay $core_period -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers]
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# so their paths into the synchronizers' clear pins are bounded like the crossings and
+# have no hold check. reg_ack also falls straight from the register reset's assertion,
+# which is asynchronous to the host by definition, so that path keeps only its register
+# bound.
+set reset_ports [get_ports {core_rst_n reg_rst_n}]
+set clear_pins [all_registers -async_pins]
+set_max_delay $core_period -from $reset_ports -to $clear_pins
+set_false_path -hold -from $reset_ports
+
+# With test_mode at 0 each synchronizer's bypass mux passes only the synchronized reset,
+# so no reset port reaches a register's data pin in this mode. Synthesis merges the mux
+# into complex gates (OA222), through which the timer cannot carry the case analysis, and
+# the port then seems to reach the synchronous resets of both domains. Those paths keep
+# a bound of the register clock's period instead of the crossing bound.
+set clear_names [lmap pin $clear_pins {get_full_name $pin}]
+set sync_pins {}
+foreach pin [all_registers -data_pins] {
+    if {[get_full_name $pin] ni $clear_names} {
+        lappend sync_pins $pin
+    }
+}
+set_max_delay $reg_period -from $reset_ports -to $sync_pins
 
 # descriptor
 set_input_delay {*}$core_outside -max 320 [get_ports {desc_valid desc_data[*]}]

@@ -1,0 +1,44 @@
+# Shard views for the top: the LEF abstract, or the Liberty view of one corner
+#
+# Each corner is written in a session of its own. With several corners loaded, every
+# view takes the slow corner's clock to output, which would hide hold at the top.
+
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+# abstract
+# Every layer the shard uses (M1 to M6) is blocked over the whole die, so the top routes
+# over it on M7 alone. The pins stay open at the edges.
+if {$::env(VIEW_KIND) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/fcor_shard.lef
+    exit
+}
+
+# constraints
+# The view is written from the functional SDC without its set_driving_cell lines,
+# because the model would otherwise count the clock port's driving cell into every arc.
+set source [open $::env(VIEW_SDC)]
+set view_sdc $view_dir/fcor_shard_views.sdc
+set sdc [open $view_sdc w]
+puts $sdc "# Written by flow/scripts/shard_views.tcl from [file tail $::env(VIEW_SDC)], without set_driving_cell"
+foreach line [split [read $source] "\n"] {
+    if {![regexp {^\s*set_driving_cell\y} $line]} {
+        puts $sdc $line
+    }
+}
+close $source
+close $sdc
+read_sdc $view_sdc
+
+# parasitics from the placement
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+set corner $::env(VIEW_CORNER)
+report_checks -path_delay min_max -format end > $view_dir/fcor_shard_$corner.checks.txt
+write_timing_model -library_name fcor_shard_$corner -cell_name fcor_shard $view_dir/fcor_shard_$corner.lib
