@@ -405,7 +405,10 @@ module fcor #(
     assign mgmt_rsp_in_valid[3] = mgmt_rsp_out_valid[4];
     assign mgmt_rsp_in_data[3]  = mgmt_rsp_out_data[4];
 
-    // The chains are stitched in the layout; the RTL passes them through the shards in order.
+    // The chains are stitched in the layout; the RTL passes them through the shards in the
+    // order of the layout. The east shards are mirrored, so their scan_in faces east: the
+    // chains cross to u_shard5 once and then run inward, 5 to 4 to 3, between abutting pins.
+    // The top's own flops join each chain behind the last shard.
     assign scan_chain[0] = scan_in;
     assign scan_out      = scan_chain[6];
 
@@ -600,8 +603,8 @@ module fcor #(
         .mgmt_rsp_out_data  (mgmt_rsp_out_data[3]),
         .test_mode          (test_mode),
         .scan_en            (scan_en),
-        .scan_in            (scan_chain[3]),
-        .scan_out           (scan_chain[4])
+        .scan_in            (scan_chain[5]),
+        .scan_out           (scan_chain[6])
     );
 
     fcor_shard u_shard4 (
@@ -696,8 +699,8 @@ module fcor #(
         .mgmt_rsp_out_data  (mgmt_rsp_out_data[5]),
         .test_mode          (test_mode),
         .scan_en            (scan_en),
-        .scan_in            (scan_chain[5]),
-        .scan_out           (scan_chain[6])
+        .scan_in            (scan_chain[3]),
+        .scan_out           (scan_chain[4])
     );
 
 endmodule
