@@ -48,7 +48,7 @@ module fcor_alert_queue (
         end
     end
 
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 3'(DEPTH)));
-    no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 3'd0));
+    no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == 3'(DEPTH)));
+    no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == 3'd0));
 
 endmodule

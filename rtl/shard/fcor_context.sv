@@ -36,6 +36,9 @@ module fcor_context
     logic         match_loop;
     logic         match_write;
     logic         match_written;
+    logic         loop_set_match;
+    logic         write_set_match;
+    logic         written_set_match;
 
     // L9
     logic         update9_valid;
@@ -44,12 +47,22 @@ module fcor_context
     context_t     update9_context;
     logic         update9_loop;
     logic         update9_after_write;
-    logic [7:0]   window_last;
+    logic [7:0]   update9_window_last;
     context_t     loop_context;
-    context_t     base;
     logic         syn_step;
     logic         ack_step;
     logic         payload_step;
+    logic [15:0]  loop_syn;
+    logic [15:0]  loop_ack;
+    logic [15:0]  loop_payload;
+    logic [7:0]   loop_window;
+    logic         loop_clear;
+    logic         loop_alerted;
+    logic [15:0]  read_syn;
+    logic [15:0]  read_ack;
+    logic [15:0]  read_payload;
+    logic [7:0]   read_window;
+    logic         read_clear;
     logic [15:0]  syn_next;
     logic [15:0]  ack_next;
     logic [15:0]  payload_next;
@@ -68,6 +81,7 @@ module fcor_context
     logic [15:0]  update10_payload;
     logic [7:0]   update10_window;
     logic         update10_clear;
+    logic [3:0]   update10_clear_copy;
     logic         update10_alerted;
     logic         update10_from11;
     logic         update10_from12;
@@ -80,10 +94,20 @@ module fcor_context
 
     // L11 and L12 history
     logic         update11_valid;
-    logic [5:0]   update11_set;
     logic         update11_way;
     context_t     update11_context;
     logic         update12_alerted;
+
+    // saturating step of a 16-bit count
+    // Each bit's carry is its own AND of the bits below it, so the step is a shallow tree
+    // rather than a carry chain.
+    function automatic logic [15:0] count_step(input logic [15:0] value, input logic step);
+        logic [15:0] carry;
+        for (int i = 0; i < 16; i++) begin
+            carry[i] = &(value | ~((16'd1 << i) - 16'd1));
+        end
+        return (step && !(&value)) ? (value ^ carry) : value;
+    endfunction
 
     // context RAMs, one per way
     for (genvar w = 0; w < 2; w++) begin : g_way
@@ -98,22 +122,29 @@ module fcor_context
         );
     end
 
+    // L7 set compares for the L8 forwarding
+    // The lookup at L7 is at L8 in the next cycle, and the updates now at L8, L9 and L10 are
+    // then at L9, L10 and L11, so the set compares are registered here and only the way is
+    // compared at L8.
+    always_ff @(posedge clk) begin
+        loop_set_match    <= update_valid && update_entry.set_index == read_set;
+        write_set_match   <= update9_valid && update9_entry.set_index == read_set;
+        written_set_match <= update10_valid && update10_set == read_set;
+    end
+
     // L8 context read and forwarding
     // The write of the cycle before lands on the edge that sampled our read address, which the
     // macro leaves undefined, so its value comes from the L11 history instead.
     assign read_context  = context_t'(update_way ? read_data[1] : read_data[0]);
-    assign match_loop    = update9_valid && update9_entry.set_index == update_entry.set_index
-                           && update9_way == update_way;
-    assign match_write   = update10_valid && update10_set == update_entry.set_index
-                           && update10_way == update_way;
-    assign match_written = update11_valid && update11_set == update_entry.set_index
-                           && update11_way == update_way;
-    assign loop_context  = update10_clear ? '0
-                                          : context_t'({7'd0, update10_alerted, update10_window,
-                                                        update10_payload, update10_ack, update10_syn});
+    assign match_loop    = loop_set_match && update9_way == update_way;
+    assign match_write   = write_set_match && update10_way == update_way;
+    assign match_written = written_set_match && update11_way == update_way;
+    assign loop_context  = context_t'({7'd0, update10_alerted, update10_window, update10_payload,
+                                       update10_ack, update10_syn});
 
+    // A context that L10 clears forwards as zero, through the same select as a promotion.
     always_comb begin
-        if (update_promote) begin
+        if (update_promote || (match_write && update10_clear)) begin
             read_forwarded = '0;
         end else if (match_write) begin
             read_forwarded = loop_context;
@@ -140,20 +171,36 @@ module fcor_context
             update9_context     <= read_forwarded;
             update9_loop        <= match_loop && !update_promote;
             update9_after_write <= match_write && !update_promote;
+            update9_window_last <= (update_entry.window == 8'd0) ? 8'd0 : update_entry.window - 8'd1;
         end
     end
 
     // L9 correlation update
-    assign base         = update9_loop ? loop_context : update9_context;
+    // Each count is stepped twice in parallel, from the loop's own result and from the value
+    // read at L8, and the loop and clear selects come after the incrementers, so the loop
+    // runs from a register through one incrementer and two multiplexers.
     assign syn_step     = update9_entry.flags[FLAG_SYN] && !update9_entry.flags[FLAG_ACK];
     assign ack_step     = update9_entry.flags[FLAG_ACK];
     assign payload_step = update9_entry.payload;
 
-    assign syn_next     = (syn_step && base.syn != 16'hFFFF) ? base.syn + 16'd1 : base.syn;
-    assign ack_next     = (ack_step && base.ack != 16'hFFFF) ? base.ack + 16'd1 : base.ack;
-    assign payload_next = (payload_step && base.payload != 16'hFFFF) ? base.payload + 16'd1 : base.payload;
-    assign window_next  = base.window + 8'd1;
-    assign window_last  = (update9_entry.window == 8'd0) ? 8'd0 : update9_entry.window - 8'd1;
+    assign loop_syn     = update10_clear_copy[0] ? {15'd0, syn_step} : count_step(update10_syn, syn_step);
+    assign loop_ack     = update10_clear_copy[1] ? {15'd0, ack_step} : count_step(update10_ack, ack_step);
+    assign loop_payload = update10_clear_copy[2] ? {15'd0, payload_step} : count_step(update10_payload, payload_step);
+    assign loop_window  = update10_clear_copy[3] ? 8'd1 : update10_window + 8'd1;
+    assign loop_clear   = update10_clear_copy[3] ? (update9_window_last == 8'd0)
+                                                 : (update10_window >= update9_window_last);
+    assign loop_alerted = !update10_clear_copy[3] && update10_alerted;
+
+    assign read_syn     = count_step(update9_context.syn, syn_step);
+    assign read_ack     = count_step(update9_context.ack, ack_step);
+    assign read_payload = count_step(update9_context.payload, payload_step);
+    assign read_window  = update9_context.window + 8'd1;
+    assign read_clear   = (update9_context.window >= update9_window_last);
+
+    assign syn_next     = update9_loop ? loop_syn : read_syn;
+    assign ack_next     = update9_loop ? loop_ack : read_ack;
+    assign payload_next = update9_loop ? loop_payload : read_payload;
+    assign window_next  = update9_loop ? loop_window : read_window;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -165,6 +212,7 @@ module fcor_context
 
     // The clear compares the old window count with the length less one, which keeps the
     // incrementer out of the loop. A length of zero clears after every update, as one does.
+    // Four copies of the clear feed only the L9 loop, so each loop select drives one count.
     always_ff @(posedge clk) begin
         if (update9_valid) begin
             update10_set       <= update9_entry.set_index;
@@ -177,8 +225,9 @@ module fcor_context
             update10_ack       <= ack_next;
             update10_payload   <= payload_next;
             update10_window    <= window_next;
-            update10_clear     <= (base.window >= window_last);
-            update10_alerted   <= base.alerted;
+            update10_clear     <= update9_loop ? loop_clear : read_clear;
+            update10_clear_copy <= {4{update9_loop ? loop_clear : read_clear}};
+            update10_alerted   <= update9_loop ? loop_alerted : update9_context.alerted;
             update10_from11    <= update9_loop;
             update10_from12    <= update9_after_write;
         end
@@ -227,7 +276,6 @@ module fcor_context
 
     always_ff @(posedge clk) begin
         if (update10_valid) begin
-            update11_set     <= update10_set;
             update11_way     <= update10_way;
             update11_context <= written_context;
         end
@@ -236,8 +284,10 @@ module fcor_context
         end
     end
 
+    // The record loads with every update and counts only when queued, so the alert decision
+    // enables no register.
     always_ff @(posedge clk) begin
-        if (raise) begin
+        if (update10_valid) begin
             alert_data[127:0]   <= update10_key;
             alert_data[159:128] <= update10_stamp;
             alert_data[175:160] <= update10_syn;

@@ -2,7 +2,8 @@
 // The lanes share the single RAM port in round robin, and a promotion decided at L7 takes the
 // port for its write in the next cycle ahead of every lookup. Lookups that read the set before
 // that write lands see the promoted key through a merge at L6 and L7, and the valid and
-// last-used flops are updated at L7, so later lookups of the set always see the promotion.
+// last-used flops are read at L6 and written at L8, with both updates in flight merged in, so
+// later lookups of the set always see the promotion.
 module fcor_keytable
     import fcor_lookup_pkg::*;
 #(
@@ -36,6 +37,8 @@ module fcor_keytable
     // L6 read
     logic             read_valid;
     lookup_t          read_entry;
+    logic             read_follows_set;
+    logic             write_same_set;
     logic [255:0]     ram_read_data;
     logic [255:0]     ram_write_data;
     logic [127:0]     read_way_key [2];
@@ -45,6 +48,8 @@ module fcor_keytable
     lookup_t          compare_entry;
     logic [127:0]     compare_way_key [2];
     logic             compare_follows_set;
+    logic [1:0]       read_set_valid;
+    logic             read_set_last_way;
     logic [1:0]       set_valid;
     logic             set_last_way;
     logic [1:0]       promoted_here;
@@ -119,16 +124,18 @@ module fcor_keytable
 
     always_ff @(posedge clk) begin
         if (granted) begin
-            read_entry <= granted_entry;
+            read_entry       <= granted_entry;
+            read_follows_set <= compare_valid && (compare_entry.set_index == granted_entry.set_index);
         end
     end
 
     // L6 read, with the promotion one stage ahead merged in
-    // A lookup now in L6 read the RAM before that promotion's write, which lands this cycle.
+    // A lookup now in L6 read the RAM before that promotion's write, which lands this cycle. The
+    // set compare is registered at L5, when the promotion's lookup was in L7.
     always_comb begin
         for (int w = 0; w < 2; w++) begin
             read_way_key[w] = ram_read_data[128*w +: 128];
-            if (promotion_valid && promotion_set == read_entry.set_index && promotion_way == w[0]) begin
+            if (read_follows_set && promotion_valid && promotion_way == w[0]) begin
                 read_way_key[w] = promotion_key;
             end
         end
@@ -143,18 +150,29 @@ module fcor_keytable
     end
 
     // The lookup now in L7 may promote into this set; its record is in L8 when this one compares.
+    // The valid and last-used flops of the set are read here too, a cycle ahead of the compare.
+    // They are written at L8, so this read adds the update of the lookup now in L8, and L7 adds
+    // that of the lookup now in L7 when it was of the same set.
+    assign write_same_set = result_valid && (promotion_set == read_entry.set_index);
+
     always_ff @(posedge clk) begin
         if (read_valid) begin
-            compare_entry       <= read_entry;
-            compare_way_key[0]  <= read_way_key[0];
-            compare_way_key[1]  <= read_way_key[1];
-            compare_follows_set <= compare_valid && (compare_entry.set_index == read_entry.set_index);
+            compare_entry        <= read_entry;
+            compare_way_key[0]   <= read_way_key[0];
+            compare_way_key[1]   <= read_way_key[1];
+            compare_follows_set  <= compare_valid && (compare_entry.set_index == read_entry.set_index);
+            read_set_valid[0]    <= way_valid[read_entry.set_index][0]
+                                    || (write_same_set && promotion_valid && !promotion_way);
+            read_set_valid[1]    <= way_valid[read_entry.set_index][1]
+                                    || (write_same_set && promotion_valid && promotion_way);
+            read_set_last_way    <= write_same_set ? promotion_way : last_way[read_entry.set_index];
         end
     end
 
     // L7 compare
-    assign set_valid    = way_valid[compare_entry.set_index];
-    assign set_last_way = last_way[compare_entry.set_index];
+    assign set_valid[0] = read_set_valid[0] || (compare_follows_set && promotion_valid && !promotion_way);
+    assign set_valid[1] = read_set_valid[1] || (compare_follows_set && promotion_valid && promotion_way);
+    assign set_last_way = compare_follows_set ? promotion_way : read_set_last_way;
 
     always_comb begin
         for (int w = 0; w < 2; w++) begin
@@ -171,17 +189,17 @@ module fcor_keytable
     assign chosen_way = hit ? way_hit[1] : victim_way;
     assign promote    = compare_valid && !hit;
 
-    // valid and last-used flops
+    // valid and last-used flops, written at L8 from the registered result
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int s = 0; s < 64; s++) begin
                 way_valid[s] <= 2'b00;
                 last_way[s]  <= 1'b0;
             end
-        end else if (compare_valid) begin
-            last_way[compare_entry.set_index] <= chosen_way;
-            if (promote) begin
-                way_valid[compare_entry.set_index][chosen_way] <= 1'b1;
+        end else if (result_valid) begin
+            last_way[promotion_set] <= promotion_way;
+            if (promotion_valid) begin
+                way_valid[promotion_set][promotion_way] <= 1'b1;
             end
         end
     end
@@ -213,6 +231,6 @@ module fcor_keytable
     assign context_read_valid = compare_valid;
     assign context_read_set   = compare_entry.set_index;
 
-    no_read_during_write: assert property (@(posedge clk) disable iff (!rst_n) !(write_pending && granted));
+    no_read_during_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_pending && granted));
 
 endmodule

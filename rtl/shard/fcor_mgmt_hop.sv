@@ -1,8 +1,9 @@
 // Management chain hop: a request with hops above zero moves outward with one hop less, a
 // request with zero hops is answered here. Status registers answer in the cycle after the
-// request is taken; a counter read waits for the sketch's counter port. A response from the
-// outer neighbour passes straight into the response register, which never meets a local one
-// because only one request is outstanding on the chain.
+// request is taken; a counter read waits for the sketch's counter port. Only one request is
+// outstanding on the chain, so the hop knows from its own state whether the next response comes
+// from the outer neighbour, and the response input passes a 2:1 multiplexer with a registered
+// select into the response register.
 module fcor_mgmt_hop (
     input  logic        clk,
     input  logic        rst_n,
@@ -38,6 +39,8 @@ module fcor_mgmt_hop (
     logic        local_counter;
     logic        local_status;
     logic [31:0] local_status_data;
+    logic [31:0] local_data;
+    logic        outer_pending;
 
     // pass outward
     always_ff @(posedge clk) begin
@@ -48,11 +51,11 @@ module fcor_mgmt_hop (
         end
     end
 
+    // The request fields load on every edge and count only with their valid, so the raw
+    // req_in_valid enables no register.
     always_ff @(posedge clk) begin
-        if (req_in_valid) begin
-            req_out_hops <= req_in_hops - 2'd1;
-            req_out_addr <= req_in_addr;
-        end
+        req_out_hops <= req_in_hops - 2'd1;
+        req_out_addr <= req_in_addr;
     end
 
     // local request
@@ -65,9 +68,7 @@ module fcor_mgmt_hop (
     end
 
     always_ff @(posedge clk) begin
-        if (req_in_valid) begin
-            local_addr <= req_in_addr;
-        end
+        local_addr <= req_in_addr;
     end
 
     // Offsets 0x0000 to 0x0009 are the status counters and 0x1000 up the sketch counters.
@@ -92,6 +93,17 @@ module fcor_mgmt_hop (
         end
     end
 
+    // response expected from the outer neighbour
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            outer_pending <= 1'b0;
+        end else if (req_in_valid && (req_in_hops != 2'd0)) begin
+            outer_pending <= 1'b1;
+        end else if (rsp_in_valid) begin
+            outer_pending <= 1'b0;
+        end
+    end
+
     // response merge
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -101,18 +113,17 @@ module fcor_mgmt_hop (
         end
     end
 
+    assign local_data = local_status ? local_status_data : {16'd0, counter_read_data};
+
     always_ff @(posedge clk) begin
-        if (rsp_in_valid) begin
-            rsp_out_data <= rsp_in_data;
-        end else if (local_status) begin
-            rsp_out_data <= local_status_data;
-        end else if (counter_read_done) begin
-            rsp_out_data <= {16'd0, counter_read_data};
+        if (outer_pending || local_status || counter_read_done) begin
+            rsp_out_data <= outer_pending ? rsp_in_data : local_data;
         end
     end
 
-    one_response: assert property (@(posedge clk) disable iff (!rst_n)
+    one_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !((rsp_in_valid && local_status) || (rsp_in_valid && counter_read_done)
           || (local_status && counter_read_done)));
+    outer_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rsp_in_valid && !outer_pending));
 
 endmodule

@@ -19,16 +19,14 @@ module fcor_status #(
     output logic [31:0]      read_data
 );
 
-    logic [31:0] updates [2];
-    logic [31:0] conflicts;
-    logic [31:0] sweep_stalls;
-    logic [31:0] lookups;
-    logic [31:0] promotions;
-    logic [31:0] alerts;
-    logic [31:0] drops;
-    logic [31:0] epochs;
-    logic [1:0]  conflict_step;
-    logic [1:0]  lane_update;
+    localparam int COUNTERS = 9;
+
+    logic [31:0]         counts [COUNTERS];
+    logic [1:0]          steps [COUNTERS];
+    logic [COUNTERS-1:0] low_full;
+    logic [COUNTERS-1:0] low_near_full;
+    logic [1:0]          conflict_step;
+    logic [1:0]          lane_update;
 
     // With one lane, UPDATES1 stays at zero.
     always_comb begin
@@ -40,45 +38,48 @@ module fcor_status #(
         end
     end
 
+    // steps in the order of the register offsets
+    assign steps[0] = {1'b0, lane_update[0]};
+    assign steps[1] = {1'b0, lane_update[1]};
+    assign steps[2] = conflict_step;
+    assign steps[3] = {1'b0, sweep_stall_event};
+    assign steps[4] = {1'b0, lookup_event};
+    assign steps[5] = {1'b0, promotion_event};
+    assign steps[6] = {1'b0, alert_event};
+    assign steps[7] = {1'b0, drop_event};
+    assign steps[8] = {1'b0, epoch_event};
+
+    // Each counter steps as two 16-bit halves. The carry into the upper half comes from flags,
+    // registered a cycle ahead, that the lower half is at 0xFFFF or 0xFFFE, so the halves stay
+    // exact and no carry runs through all 32 bits. A step is at most two (CONFLICTS).
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            updates[0]   <= '0;
-            updates[1]   <= '0;
-            conflicts    <= '0;
-            sweep_stalls <= '0;
-            lookups      <= '0;
-            promotions   <= '0;
-            alerts       <= '0;
-            drops        <= '0;
-            epochs       <= '0;
+            for (int c = 0; c < COUNTERS; c++) begin
+                counts[c]        <= '0;
+                low_full[c]      <= 1'b0;
+                low_near_full[c] <= 1'b0;
+            end
         end else begin
-            updates[0]   <= updates[0] + {31'd0, lane_update[0]};
-            updates[1]   <= updates[1] + {31'd0, lane_update[1]};
-            conflicts    <= conflicts + {30'd0, conflict_step};
-            sweep_stalls <= sweep_stalls + {31'd0, sweep_stall_event};
-            lookups      <= lookups + {31'd0, lookup_event};
-            promotions   <= promotions + {31'd0, promotion_event};
-            alerts       <= alerts + {31'd0, alert_event};
-            drops        <= drops + {31'd0, drop_event};
-            epochs       <= epochs + {31'd0, epoch_event};
+            for (int c = 0; c < COUNTERS; c++) begin
+                counts[c][15:0] <= counts[c][15:0] + {14'd0, steps[c]};
+                if ((steps[c] != 2'd0 && low_full[c]) || (steps[c] == 2'd2 && low_near_full[c])) begin
+                    counts[c][31:16] <= counts[c][31:16] + 16'd1;
+                end
+                low_full[c]      <= (counts[c][15:0] == 16'hFFFF - {14'd0, steps[c]});
+                low_near_full[c] <= (counts[c][15:0] == 16'hFFFE - {14'd0, steps[c]});
+            end
         end
     end
 
     // read
     always_comb begin
-        case (read_index)
-            4'd0:    read_data = updates[0];
-            4'd1:    read_data = updates[1];
-            4'd2:    read_data = conflicts;
-            4'd3:    read_data = sweep_stalls;
-            4'd4:    read_data = lookups;
-            4'd5:    read_data = promotions;
-            4'd6:    read_data = alerts;
-            4'd7:    read_data = drops;
-            4'd8:    read_data = epochs;
-            4'd9:    read_data = {31'd0, init_done};
-            default: read_data = '0;
-        endcase
+        if (read_index < 4'(COUNTERS)) begin
+            read_data = counts[read_index];
+        end else if (read_index == 4'(COUNTERS)) begin
+            read_data = {31'd0, init_done};
+        end else begin
+            read_data = '0;
+        end
     end
 
 endmodule

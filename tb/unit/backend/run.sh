@@ -4,7 +4,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${1:-$root/rtl/shard}
-build=$root/build/backend/unit
+build=${BACKEND_BUILD:-$root/build/backend}/unit
 mkdir -p "$build"
 
 backend="$root/rtl/common/fcor_pkg.sv
@@ -22,7 +22,7 @@ $rtl/fcor_mgmt_hop.sv
 $rtl/fcor_status.sv
 $rtl/fcor_lookup_backend.sv"
 backend=$(echo $backend)
-sketch="$rtl/fcor_lane_buffer.sv $rtl/fcor_sketch_row.sv $rtl/fcor_sketch.sv"
+sketch="$root/tb/unit/top/fcor_kit_cells.sv $root/rtl/common/fcor_icg.sv $rtl/fcor_lane_buffer.sv $rtl/fcor_sketch_row.sv $rtl/fcor_sketch.sv"
 
 status=0
 for lanes in 1 2; do

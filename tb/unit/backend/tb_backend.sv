@@ -374,11 +374,18 @@ module tb_backend;
             end
 
             // contested merges alternate
-            if (dut.u_alert_hop.load && dut.u_alert_hop.upstream_valid && dut.u_alert_hop.own_valid) begin
-                if (contested_last == int'(dut.u_alert_hop.grant_upstream)) begin
+            // A merge is contested when the skid buffer and the queue both hold an alert, and
+            // its winner must be the side that did not win the merge before. An alert arriving
+            // at the input loses to the queue and parks, so it waits at most one merge.
+            if (dut.u_alert_hop.slot_open && dut.u_alert_hop.own_valid && dut.u_alert_hop.skid_valid) begin
+                if (contested_last == int'(dut.u_alert_hop.pick_skid)) begin
                     alternation_error = 1'b1;
                 end
-                contested_last = int'(dut.u_alert_hop.grant_upstream);
+            end
+            if (dut.u_alert_hop.pick_own) begin
+                contested_last = 0;
+            end else if (dut.u_alert_hop.pick_skid || (dut.u_alert_hop.pick_input && dut.u_alert_hop.accept)) begin
+                contested_last = 1;
             end
         end
 
@@ -588,6 +595,17 @@ module tb_backend;
         check_results("behind", '{1, 0, 1, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1, 1, 0},
                                 '{0, 0, 0, 1, 0, 0, 0, 0, 1, 0, 0, 0, 0, 1, 0, 0, 0, 0, 1, 0});
 
+        // a promotion into way 1, then another set, then a new key of the first set, which reads
+        // the valid flops before the way-1 promotion is written
+        for (int g = 0; g < 2; g++) begin
+            send(0, make(key_of(150 + g), 6'(24 + g), ACK, 1'b1, 16'd100, 8'd200, 8'd250), 8);
+            send(0, make(key_of(152 + g), 6'(24 + g), ACK, 1'b1, 16'd100, 8'd200, 8'd250), 8);
+            send(0, make(key_of(154 + g), 6'(26 + g), ACK, 1'b1, 16'd100, 8'd200, 8'd250), 0);
+            send(0, make(key_of(156 + g), 6'(24 + g), ACK, 1'b1, 16'd100, 8'd200, 8'd250), 0);
+        end
+        drain();
+        check_results("two behind", '{1, 1, 1, 1, 1, 1, 1, 1}, '{0, 1, 0, 0, 0, 1, 0, 0});
+
         // both lanes in one cycle: one key, then two keys of one set
         if (LANES == 2) begin
             send(0, make(key_of(50), 6'd40, ACK, 1'b1, 16'd100, 8'd200, 8'd250), 0);
@@ -677,8 +695,9 @@ module tb_backend;
             send(0, make(key_of(80 + k), 6'(48 + k), SYN, 1'b1, 16'd1, 8'd200, 8'd250), 1);
         end
         repeat (60) @(posedge clk);
-        if (model_alerts - alerts_before != 5 || model_drops - drops_before != 14) begin
-            fail($sformatf("queue full: %0d queued, %0d dropped, expected 5 and 14",
+        // The queue holds four alerts, and the hop two: its output and hold registers.
+        if (model_alerts - alerts_before != 6 || model_drops - drops_before != 12) begin
+            fail($sformatf("queue full: %0d queued, %0d dropped, expected 6 and 12",
                            model_alerts - alerts_before, model_drops - drops_before));
         end
         ready_mode = 0;
