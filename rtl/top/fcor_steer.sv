@@ -48,8 +48,12 @@ module fcor_steer (
     logic [7:0]          hash_flags;
     logic                hash_payload;
     logic [31:0]         hash_time;
-    logic [HASH_W-1:0]   src_hash_next;
-    logic [HASH_W-1:0]   dst_hash_next;
+    localparam int PARTS = 4;
+
+    logic [PARTS-1:0][HASH_W-1:0] src_parts_next;
+    logic [PARTS-1:0][HASH_W-1:0] dst_parts_next;
+    logic [PARTS-1:0][HASH_W-1:0] src_parts;
+    logic [PARTS-1:0][HASH_W-1:0] dst_parts;
     logic [HASH_W-1:0]   src_hash;
     logic [HASH_W-1:0]   dst_hash;
     logic [5:0]          src_shard_next;
@@ -59,15 +63,15 @@ module fcor_steer (
 
     // T2 hash
     fcor_hash u_src_hash (
-        .key   (head_src_key),
-        .seeds (seeds),
-        .hash  (src_hash_next)
+        .key     (head_src_key),
+        .seeds   (seeds),
+        .partial (src_parts_next)
     );
 
     fcor_hash u_dst_hash (
-        .key   (head_dst_key),
-        .seeds (seeds),
-        .hash  (dst_hash_next)
+        .key     (head_dst_key),
+        .seeds   (seeds),
+        .partial (dst_parts_next)
     );
 
     always_ff @(posedge clk) begin
@@ -98,8 +102,21 @@ module fcor_steer (
         hash_flags   <= head_flags;
         hash_payload <= head_payload;
         hash_time    <= head_time;
-        src_hash     <= src_hash_next;
-        dst_hash     <= dst_hash_next;
+        src_parts    <= src_parts_next;
+        dst_parts    <= dst_parts_next;
+    end
+
+    // T3 last XOR levels of the hash
+    // The center region is tall and narrow, so the 7,168 AND terms spread over it; ending
+    // the trees at four partial sums in T2 leaves two XOR levels for T3, ahead of the
+    // shard select's adder.
+    always_comb begin
+        src_hash = '0;
+        dst_hash = '0;
+        for (int part = 0; part < PARTS; part++) begin
+            src_hash = src_hash ^ src_parts[part];
+            dst_hash = dst_hash ^ dst_parts[part];
+        end
     end
 
     // T3 shard select
