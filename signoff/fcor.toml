@@ -7,12 +7,13 @@ synth = "build/fcor/synth/fcor.v"
 def = "build/fcor/results/asap7/fcor/base/6_final.def"
 gds = "build/fcor/results/asap7/fcor/base/6_final.gds"
 
-# The scan ports carry nothing in the functional mode but are timed like the descriptor.
+# The scan ports carry nothing in the functional mode; 10% of the period outside keeps
+# the path from the chain ends in the center to the west pins bounded.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.320]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 # In shift mode every data port keeps half of the 10 ns period outside.
 [[timing.port]]

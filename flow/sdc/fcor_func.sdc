@@ -90,7 +90,10 @@ set_output_delay {*}$reg_outside -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan data
-set_input_delay {*}$core_outside -max 320 [get_ports {scan_in[*]}]
+# The scan pins carry no data in this mode (scan_en is held at 0), and the chains end in the
+# center, about 470 um from the west pins, so the budget outside is 10% of the period: the
+# path stays bounded without taking the tester's shift timing into the functional clock.
+set_input_delay {*}$core_outside -max 72 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 320 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 72 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
