@@ -177,9 +177,9 @@ test-equiv: lib
 SCAN_SIM := $(BUILD)/scan
 SCAN_SIM_MODELS := $(MACRO_RTL) tb/scan/scan_kit_cells.sv
 SHARD_SCAN_NETLIST ?= $(basename $(call last_layout,fcor_shard)).v
-SHARD_SCAN_DEF ?= $(basename $(call last_layout,fcor_shard)).def
+SHARD_SCAN_DEF ?= $(dir $(call last_layout,fcor_shard))scan_chains.def
 TOP_SCAN_NETLIST ?= $(basename $(call last_layout,fcor)).v
-TOP_SCAN_DEF ?= $(basename $(call last_layout,fcor)).def
+TOP_SCAN_DEF ?= $(dir $(call last_layout,fcor))scan_chains.def
 scan_prepare = $(PYTHON) scripts/scan_shift_sim.py prepare --lib $(SYNTH_LIBS) --model $(SCAN_SIM_MODELS)
 
 .PHONY: scan-sim-shard scan-sim-top test-scan-sim
@@ -225,7 +225,8 @@ test-withdrawn:
 # floorplan and scan targets of the placed shard
 SHARD_PLACED := $(BUILD)/fcor_shard/results/asap7/fcor_shard/base/3_6_place_repair_timing.def
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(SHARD_PLACED) --config flow/fcor_shard/config.mk --lef $(KIT_DIR)/lef/*.lef
+	$(PYTHON) scripts/check_floorplan.py --def $(SHARD_PLACED) --scan-def $(dir $(SHARD_PLACED))scan_chains.def \
+	    --config flow/fcor_shard/config.mk --lef $(KIT_DIR)/lef/*.lef
 
 # The check must refuse a shard whose pins, macros and flip-flops break the plan.
 test-floorplan:

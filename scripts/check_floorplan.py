@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs, for their sizes")
+    parser.add_argument("--scan-def", help="the chain list (SCANCHAINS) when it is not in the DEF")
     args = parser.parse_args()
 
     failures = []
@@ -73,6 +74,9 @@ def main():
 
     try:
         die, components, pins, origin, chains = read_def(args.def_file)
+        if args.scan_def:
+            found = re.search(r"\nSCANCHAINS (\d+)", Path(args.scan_def).read_text())
+            chains = int(found.group(1)) if found else 0
         settings = make_vars(args.config)
     except (OSError, AttributeError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}", file=sys.stderr)

@@ -440,6 +440,7 @@ if {$stitched != $total} {
     error "scan_stitch: $stitched of $total scan flip-flops stitched"
 }
 
-# the chains as the DEF's SCANCHAINS
-read_def -incremental $fragment
+# The chain list stays in its own file beside the results, scan_chains.def. It is not read
+# into the database: OpenROAD's DEF reader stops on a SCANCHAINS section written back from it,
+# and every later tool reads the stage DEFs.
 puts "scan_stitch: $total scan flip-flops in $chains chains, [dict size $second_of] synchronizers kept in order, [llength $first_stages] crossing receivers kept off the chain ends"
