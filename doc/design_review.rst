@@ -5,13 +5,17 @@ The plan was reviewed against the requirements before any design work, by workin
 concrete cases through it. Rows DR1 to DR12 are the findings of that review. Rows R1
 to R5 come from a second review of the plan, which looked for hazards in the flow
 control between the top and the shards, in the write path of the sketch and in the
-clock crossing. Every fix is part of the specification. A test is named as the
-testbench names it (``test=NAME``), and a run as the record in ``runs/`` that
-covers it.
+clock crossing. Every fix is part of the specification.
+
+The last column names what covers each case. A run of the top-level testbench is
+named as the bench names it (``test=NAME``), a unit bench by its folder and scenario
+(the sketch bench's ``case2``), a Murphi run by its name in the model notes, and a flow
+run by its name in the runs table. Where a case is covered only in part, the column
+says what is left.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 33 20
+   :widths: 5 30 8 27 30
 
    * - No.
      - Failing case
@@ -27,8 +31,9 @@ covers it.
      - Each row keeps a write history reaching back to every write that a new read
        cannot yet see, and no value leaves the forwarding reach before it is in
        the SRAM.
-     - sketch-row Murphi model with bubbles of one to three cycles;
-       ``test=dr1_dr2`` (flood with gaps of one, two and three cycles)
+     - Murphi ``row_traffic``, and ``row_no_history``, which fails with L1 blind to L3;
+       ``test=dr1_dr2`` (floods with gaps of one to three cycles); sketch unit bench
+       ``dr1`` and ``flood_gaps``
    * - DR2
      - Source and destination are the same key X while X's words are in flight. Both
        lanes skip the read, both are admitted, and both write V+1 where V+2 is due.
@@ -38,9 +43,9 @@ covers it.
      - Write ports are arbitrated at the write stage with a one-entry posted write
        buffer per bank, which is in the forwarding compare. Same-word updates of
        both lanes in one cycle go together (R5).
-     - sketch-row Murphi model; ``test=dr1_dr2`` (source equal to destination,
-       flood with source keys in the flood's banks); ``test=flood``
-       (``flood_desc_per_kcycle``)
+     - Murphi ``row_merge`` and ``row_four``; ``test=dr1_dr2`` (source equal to
+       destination, flood with source keys in the flood's banks); ``test=flood``
+       (``flood_desc_per_kcycle`` 1,000); sketch unit bench ``dr2`` and ``flood``
    * - DR3
      - Key A goes to lane 1 before a tick and to lane 0 after it, while lane 1 holds
        older entries. Lane 0 halves A's word first and A's older update lands after
@@ -48,8 +53,9 @@ covers it.
      - serious
      - Tick barrier per shard at L1. Stalls happen only at L1, and the tick rides
        with the first descriptor of the new epoch or as a tick-only entry.
-     - sketch-row Murphi model with the barrier; ``test=epochs`` (destination then
-       source across a tick with a backlog in one lane)
+     - Murphi ``row_epoch`` and ``row_epoch_word1`` (barrier and sweep);
+       ``test=dr4_dr6_epochs`` (destination then source across a tick behind a lane 1
+       backlog, also run alone as ``test=epochs``); sketch unit bench ``dr3``
    * - DR4
      - The threshold is lowered while a flood's estimate climbs by one a cycle. The
        crossing, the management chain and the lane backlog let the promotion fall on
@@ -58,7 +64,9 @@ covers it.
      - Thresholds travel in band as configuration entries. The write takes effect at
        one point inside a stated window, and the reference model accepts every point
        in it.
-     - ``test=dr4`` (threshold and seed writes during traffic)
+     - ``test=dr4_dr6_epochs`` (threshold, parameter and seed writes during traffic, also
+       run alone as ``test=dr4``); top unit bench ``config`` (switch point inside the
+       window)
    * - DR5
      - The core acknowledges a seed write, the register side captures the
        acknowledge, a core reset then clears the seed, and ``reg_ack`` still rises.
@@ -67,8 +75,9 @@ covers it.
      - The core's reset state is synchronized into ``reg_clk``. The front end
        completes a request only on an acknowledge seen while the core is out of
        reset, and otherwise holds the request until the core can perform it.
-     - register-handshake Murphi model with both resets; ``test=dr5`` (core reset
-       in every ``reg_clk`` cycle of a write and of a read)
+     - Murphi ``handshake`` with both resets, and ``handshake_no_gate``, which fails
+       without the rule; ``test=dr5`` (core reset in every ``reg_clk`` cycle of a write
+       and of a read); top unit bench ``core_reset``
    * - DR6
      - ``alert_ready`` is low for 200 cycles during a flood in two shards. Which
        alerts are dropped and raised again depends on the cycles and on the
@@ -76,15 +85,18 @@ covers it.
      - minor
      - The specification states the allowed outcomes and the testbench checks the
        alert stream and the drop counts against all of them.
-     - ``test=backpressure``
+     - ``test=dr4_dr6_epochs`` (floods in two shards under long alert backpressure, also
+       run alone as ``test=backpressure``); back-end unit bench (queue full: six
+       queued, the rest dropped and raised again)
    * - DR7
      - A reset synchronizer that asserts at once cannot be built from the kit's scan
        flip-flops, which have no asynchronous clear.
      - minor
      - The synchronizer stages are DFFASRHQNx1, the only flip-flops without scan,
        bypassed by the reset pins in test mode.
-     - scan shift simulation through every chain; sign-off crossing check in the
-       functional mode
+     - Scan shift simulation through every chain of the placed shard and top, which
+       fails on a shard with two links swapped. The sign-off crossings check has not
+       run yet, since it needs the final netlist.
    * - DR8
      - The first synthesis gives 52,000 cells per shard at LANES = 2 and 38,000 at
        LANES = 1. Choosing by nearness to 44,000 takes 1 and both workloads fall to
@@ -93,7 +105,9 @@ covers it.
      - A setting that forfeits a target is not taken. LANES stays 2 unless a level
        exceeds what sign-off can run, and a count far from 44,000 corrects the
        planned size instead.
-     - first synthesis record (cell counts at both settings)
+     - First synthesis record, synth_3 (76,936 shard cells at LANES = 2, 61,173 at
+       LANES = 1); ``test=workload`` and ``test=flood`` (1,000 descriptors per 1,000
+       cycles at LANES = 2)
    * - DR9
      - The seed matrix and the two hashers alone are about 35,700 cells. With the
        pipeline the top needs about 6,400 um2, or 80 um of width at 63%, against
@@ -102,14 +116,17 @@ covers it.
      - The top is planned at about 43,000 placed cells in a center region about
        80 um wide (die about 890 x 178 um), and the width is taken from the first
        synthesis before the outline is fixed.
-     - first synthesis record; floorplan check (center-region utilization)
+     - First synthesis record, synth_3 (center region 62.7 um wide); top placement
+       record, top_place_4 (center region at 62.5% after repair). The floorplan check
+       covers the shard only.
    * - DR10
      - Macros put 1.13 W/mm2 on a shard and logic about 0.8 more. With bumps as single
        points the top alone reaches about 3.2% under a 1% and 2% split.
      - serious
      - Bumps are modeled as their pad patches at a pitch that the power plan
        derives, and the split is 0.75% inside a shard and 2.25% at the top.
-     - sign-off IR check at both levels
+     - Sign-off IR check at both levels, not run yet (it needs the routed grid). The
+       top's pad patches are drawn (top_place_4).
    * - DR11
      - With registered shard ports an alert from ``u_shard0`` pays two cycles in each
        of two hops and arrives in 23 cycles, not 21.
@@ -117,7 +134,8 @@ covers it.
      - A chain input passes from its pin through the hop's merge into the
        ``alert_out`` register, and the bus register feeds L1 directly when the lane
        buffer is empty.
-     - ``test=latency`` (``alert_latency_cycles`` for every shard)
+     - ``test=latency`` (``alert_latency_cycles`` 21 for the worst shard); back-end unit
+       bench (one cycle from ``alert_in_valid`` to ``alert_out_valid``)
    * - DR12
      - The port registers see about 400 ps of clock insertion, which counted from an
        ideal edge breaks the 285 ps alert budget.
@@ -125,15 +143,18 @@ covers it.
      - Port budgets count from the mean arrival at the port registers, the port
        registers stay within 5% of the period of that mean, and the integration
        notes give the insertion at each corner.
-     - sign-off clocks check; flat timing run
+     - Sign-off clocks check and the flat timing run, neither run yet (both need the
+       clock tree)
    * - R1
      - A tick or configuration entry goes to all twelve lanes. With a per-lane credit
        check it can arrive at a lane whose buffer is full.
      - serious
      - The top sends such an entry only when all twelve lanes hold a credit, and
        charges one credit to every lane.
-     - ``test=epochs`` (tick into a full lane); ``test=dr4`` (configuration entry
-       under backlog)
+     - ``test=dr4_dr6_epochs`` (a tick into a lane filled by a backlog); top unit bench
+       ``ticks`` (ticks due while the lanes are stopped and full) and ``config``
+       (configuration entries under backlog), both failing on a lane that holds more
+       than eight entries; the dispatch's credit assertions
    * - R2
      - Lane 1 alternates two hot forwarded words A and B of one bank while lane 0
        sends X and Y of that bank. At t+2 A and X write and one posts. At t+3 B and
@@ -142,8 +163,9 @@ covers it.
      - serious
      - The posted write buffer is reserved at L1, counting the claims that updates
        already in L2 and L3 may make on it.
-     - sketch-row Murphi model; ``test=dr1_dr2`` (alternating hot words against a
-       second lane in the same bank)
+     - Sketch unit bench ``case2``; Murphi ``row_four``, and ``row_no_buffer_clash``,
+       which overflows without the reservation; ``test=dr1_dr2`` (the same pattern at
+       the ports). ``row_four`` stops nine cycles from reset and has no ticks.
    * - R3
      - With no descriptor after the expiry the tick waits, and idle time halves
        nothing.
@@ -151,15 +173,22 @@ covers it.
      - The tick is sent at the expiry, as a tick-only entry when no descriptor is
        there. The epoch is at least 256 cycles, which covers a full sweep and the
        lane backlog.
-     - ``test=epochs`` (idle halving)
+     - ``test=dr4_dr6_epochs`` (idle epochs halve once each, at ``EPOCH_LEN`` 256);
+       top unit bench ``ticks`` (one tick-only entry per idle epoch, 256 cycles apart);
+       sketch unit bench ``tick_idle``. That 256 cycles covers the sweep under the
+       worst traffic is derived in the specification, not measured.
    * - R4
      - The core-in-reset flag arrives from a two-flop synchronizer and is used at
        once by the front end, so it can change inside running ``reg_clk`` logic in
        the same cycle as the acknowledge.
      - minor
      - The flag passes two further ``reg_clk`` flip-flops before the front end uses
-       it, and the synchronized acknowledge is delayed by at least as many cycles.
-     - register-handshake Murphi model; ``test=dr5``; sign-off crossing check
+       it, and the synchronized acknowledge is delayed by the same two.
+     - Murphi ``handshake`` covers the handshake with the added stages, and
+       ``handshake_window`` shows the 30 ns window that they cost; ``test=dr5`` and top
+       unit bench ``core_reset``. The two flops are metastability protection, which
+       neither a zero-delay simulation nor the model's atomic clock edges can show.
+       The sign-off crossings check has not run yet.
    * - R5
      - Both lanes update one word in the same cycle. Treated as a conflict, a flood
        whose source and destination keys share a word (the same key, or two keys of
@@ -168,5 +197,6 @@ covers it.
      - serious
      - L3 applies both increments (two for a shared counter), writes the word once
        and forwards the combined value.
-     - sketch-row Murphi model; ``test=dr1_dr2`` (source equal to destination);
+     - Murphi ``row_merge``, and ``row_no_merge``, which fails without the merge; sketch
+       unit bench ``case5``; ``test=dr1_dr2`` (a same-word flood that must not stall);
        ``test=flood``

@@ -88,11 +88,13 @@ Port timing
      - Edge
    * - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out
      - ``core_clk``
-     - 320 ps input delay, output from a register
+     - 320 ps input delay, ``desc_ready`` from a register gated by the reset
+       synchronizer
      - north, over the center region
    * - ``alert_valid``, ``alert_data`` out, ``alert_ready`` in
      - ``core_clk``
-     - 285 ps output delay, outputs from registers
+     - 285 ps output delay, ``alert_data`` from a register, ``alert_valid`` from a
+       register gated by the reset synchronizer
      - south, over the center region
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``,
        ``reg_rdata`` out
@@ -175,4 +177,7 @@ What the neighbours must provide
   (64x256).
 * In test mode the chip drives ``test_mode`` high, shifts the eight scan chains through
   ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en`` high, and clocks both clocks at
-  10 ns. The reset synchronizers are bypassed then, so the reset pins act directly.
+  10 ns. The reset synchronizers are bypassed then, so the reset pins act directly. Chain
+  i runs from ``scan_in[i]`` through chain i of ``u_shard0``, ``u_shard1``, ``u_shard2``,
+  ``u_shard5``, ``u_shard4`` and ``u_shard3``, then through the top's own flops to
+  ``scan_out[i]``, and is non-inverting from port to port.

@@ -80,8 +80,9 @@ Descriptor interface
      - The descriptor, stable while ``desc_valid`` is high and not accepted.
    * - ``desc_ready``
      - out
-     - From a register. A descriptor is accepted in a cycle with ``desc_valid`` and
-       ``desc_ready`` both high.
+     - A register ANDed with the core reset synchronizer's output, so it falls as soon
+       as ``core_rst_n`` asserts. A descriptor is accepted in a cycle with ``desc_valid``
+       and ``desc_ready`` both high.
 
 Only accepted descriptors are counted. ``desc_ready`` may fall while ``desc_valid``
 is high; the offer then waits. The input delay budget is 320 ps.
@@ -115,7 +116,8 @@ Alert interface
      - Description
    * - ``alert_valid``
      - out
-     - From a register. An alert is offered.
+     - An alert is offered. A register ANDed with the core reset synchronizer's output,
+       so it falls as soon as ``core_rst_n`` asserts.
    * - ``alert_data[191:0]``
      - out
      - From a register. Stable while ``alert_valid`` is high and not taken.
@@ -168,7 +170,8 @@ Register port
      - Write data.
    * - ``reg_ack``
      - out
-     - Acknowledge, from a ``reg_clk`` register.
+     - Acknowledge. A ``reg_clk`` register ANDed with the register reset synchronizer's
+       output, so it falls as soon as ``reg_rst_n`` asserts.
    * - ``reg_rdata[31:0]``
      - out
      - Read data, valid while ``reg_ack`` is high after a read.
@@ -406,8 +409,9 @@ Which alerts are dropped depends on ``alert_ready`` and on the arbitration. The
 testbench accepts any outcome in which every alert at the port was raised by an
 update that the model flags, each key's alerts come out in its own order, the alerts
 and drops of a shard add up to the updates that raised one. With ``alert_ready``
-high, a shard drains at least one alert every eight cycles, so it drops none unless it
-raises more than three alerts beyond one for every eight cycles of some interval.
+high, a shard with alerts waiting drains on average one alert every eight cycles, and
+it drops none unless it raises more than three alerts beyond one for every eight cycles
+of some interval.
 
 The uncontended latency from the cycle in which a descriptor is accepted to the
 first cycle of ``alert_valid`` for the alert it raised is at most 24 cycles, for
@@ -442,8 +446,11 @@ Shard partition ports
 ---------------------
 
 The shard is placed six times. Every output comes from a register, and every input
-is registered at the pin, except the alert and management chain inputs, which pass
-through the hop's merge into its output register.
+is registered at the pin, except the chain inputs. ``alert_in_valid``,
+``alert_in_data``, ``mgmt_rsp_in_valid`` and ``mgmt_rsp_in_data`` pass at most a 2:1
+multiplexer, whose select comes from registered state, into the hop's output and valid
+registers. ``mgmt_req_in_*`` are decoded into the hop's registers, and
+``alert_out_ready`` reaches only ``alert_out_valid``'s flop and a register of its own.
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +526,15 @@ through the hop's merge into its output register.
      - out
      - Scan chain outputs (tied low in the RTL, stitched in the layout).
 
+On the alert chain an alert passes in a cycle with valid and ready both high, as at the
+top's port, but the shard's ``alert_out_valid`` may fall before its alert is taken, and
+``alert_out_data`` may change while valid is low. The shard registers
+``alert_out_ready``. When the registered ready shows that the alert shown in the cycle
+before was not taken, ``alert_out_valid`` is low for one cycle and the same alert is
+shown again in the next. A receiver on the chain must take an alert only in a cycle with
+both high and must not rely on valid staying up. Only the top's alert port keeps
+``alert_valid`` and ``alert_data`` stable until the alert is taken.
+
 An entry may carry a key and a tick together. Ticks and configuration entries go to
 every lane of every shard in one bus cycle, and the top sends one only when all twelve
 lanes have a credit, charging each lane one credit.
@@ -530,4 +546,5 @@ A management request is one cycle of ``mgmt_req_*_valid``. A shard that receives
 hops = 0 answers it; any other shard passes it outward with hops less one. Exactly
 one response comes back for each request, as one cycle of ``mgmt_rsp_*_valid``.
 Only one request is outstanding at a time. A request whose hops pass the last shard
-is answered by nobody, so the top never sends one. Shard registers are read-only.
+is answered by nobody, so the top never sends one. The request's hops and address are
+meaningful only in the cycle of its valid. Shard registers are read-only.

@@ -74,9 +74,11 @@ stages T1 to T3 while T4 waits for credits.
        the pipeline in one order. A two-entry skid buffer absorbs the cycle of latency of
        the registered ready.
    * - T2
-     - H3 hash of both keys (AND with the seed matrix, XOR tree per output bit).
+     - H3 hash of both keys: AND with the seed matrix and an XOR tree per output bit,
+       ending at four partial sums (one per 32-bit slice of the key).
    * - T3
-     - Shard select (one-hot), row indices and set of both keys.
+     - Last two XOR levels of the hash, shard select (one-hot), row indices and set of
+       both keys.
    * - T4
      - Dispatch. Credit check for the target lanes, then the bus launch registers.
 
@@ -187,11 +189,13 @@ is busy, and passes twelve stages. L1 to L4 are the sketch, L5 to L12 the back e
    * - Stage
      - Work
    * - L1
-     - Lane buffer head (the pin register feeds L1 directly when the buffer is empty),
-       tick barrier, lookup-queue hold, compare with the updates in flight and the posted
-       buffers, conflict check against the other lane, write plan, SRAM read address.
+     - Head register or pin register (the pin register feeds L1 directly when the buffer
+       is empty), tick barrier, lookup-queue hold, compare with the updates in flight and
+       the posted buffers, conflict check against the other lane, write plan, SRAM read
+       address.
    * - L2
-     - SRAM read and 4:1 bank select, or the value captured at L1.
+     - SRAM read and 4:1 bank select, or the value captured at L1. Epoch-tag read and
+       write, choice of the registered write plan.
    * - L3
      - Forward mux, epoch halving, increments of both lanes, saturating add.
    * - L4
@@ -200,12 +204,13 @@ is busy, and passes twelve stages. L1 to L4 are the sketch, L5 to L12 the back e
    * - L5
      - Lookup queue, round-robin grant of the key-table port.
    * - L6
-     - Key-table read (256 bits), merge of a promotion one stage ahead.
+     - Key-table read (256 bits), merge of a promotion one stage ahead, read of the set's
+       valid and last-used flops.
    * - L7
-     - Two-way 128-bit compare, hit or victim way, valid and last-used flops, context
-       read address.
+     - Two-way 128-bit compare, hit or victim way, context read address.
    * - L8
-     - Result, context read with forwarding, promotion write on the key-table port.
+     - Result, valid and last-used flops written, context read with forwarding,
+       promotion write on the key-table port.
    * - L9
      - Correlation update (counts, window).
    * - L10
@@ -217,6 +222,14 @@ is busy, and passes twelve stages. L1 to L4 are the sketch, L5 to L12 the back e
 
 Stalls happen only at L1. Behind L1 nothing waits, except a lookup in its queue in
 front of the key-table port.
+
+The lane buffer is a head register and a ring of seven slots behind it. The pin
+register, the head register and the ring never hold more than the eight entries that the
+credits allow. L1 only ever reads the pin register (while the head register is empty) or
+the head register. An entry that L1 does not take waits in the head register, later
+entries queue in the ring, and the ring is read by a one-hot pointer a cycle ahead, when
+the head register refills. The head register and every slot sit behind their own clock
+gate, and a slot is clocked only when an entry is written into it.
 
 A lane at L1 is held when its head is a tick that has not passed the barrier, when its
 lookup queue holds four or more entries (up to four updates can already be past L1 when
@@ -230,7 +243,9 @@ Counting and L4
 Each keyed entry increments one counter in every row, saturating at 65,535. L4 compares
 each of the four new counters with the lane's threshold. All four at or above it means
 the minimum is, and the update sends a lookup request with the key, set, flags, payload
-bit, timestamp and the lane's SYN minimum, empty minimum and window length.
+bit, timestamp and the lane's SYN minimum, empty minimum and window length. L3 forms the
+lane's own counter a second time, from the selected value before the add, and registers
+it beside the word, so the L4 compare starts at a register rather than behind the adder.
 
 The two lanes of a shard can run apart by up to 64 cycles of acceptance (their buffers,
 conflicts, and the lookup-queue hold of one lane). An update's estimate can therefore
@@ -253,8 +268,11 @@ L1, gets it in L2, adds in L3 and writes the whole word in L4. The macro leaves 
 a word written on the same edge undefined, so no update ever uses such a read.
 
 L1 compares the word of each lane with the updates of both lanes in L2, L3 and L4, with
-each bank's posted buffer and with the sweep's write. A match suppresses the read, and
-the value comes from the youngest match:
+each bank's posted buffer and with the sweep's write. Each lane has two candidate words,
+the head register's and the pin register's, and every row compares both in parallel.
+Copies of the head-full flag, one per group of compares, then pick the results, so the
+compares start at registers. A match suppresses the read, and the value comes from the
+youngest match:
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +295,12 @@ the value comes from the youngest match:
      - The SRAM read
 
 L3 halves the value when the word's epoch tag is older than the update's epoch, then
-adds the increments. The mux selects are computed in L1, so the loop in L3 is one
-AND-OR mux, the halving shift and a 16-bit saturating add on each counter.
+adds the increments. The tag is read in L2 and written at the end of L2, both from L2
+registers that hold the word's row and column in the tag array (16 by 16 per sketch
+row) decoded one-hot at L1. In L2 the array therefore holds exactly what it would hold
+one cycle earlier with the writes done at L1. The mux selects are computed in L1 and L2,
+so the loop in L3 is one AND-OR mux, the halving shift and a 16-bit saturating add on
+each counter.
 
 This covers the case of DR1 in the design review (a flood that pauses for one to three
 cycles). A write leaves the forwarding reach only when it is in the SRAM: a word is
@@ -298,8 +320,11 @@ Posted write buffers and their reservation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each bank has a one-entry posted write buffer, and L1 plans each bank's write port and
-buffer three cycles ahead, for the cycle in which its updates will be in L4. The plan
-register holds the word that is planned to sit in the buffer. For each bank, L1 decides:
+buffer three cycles ahead, for the cycle in which its updates will be in L4. The planned
+buffer word is always the word of an update now in L2, so the plan keeps only a valid
+bit and a lane flag for each bank: the planned word is the L2 address of that lane. The
+compare of a new word with the L2 addresses, which L1 makes anyway, then also tells
+whether it is the planned word. For each bank, L1 decides:
 
 * a word planned for the buffer by the previous cycle that no new update replaces drains
   through the port, and any new write to the bank is posted;
@@ -310,6 +335,11 @@ register holds the word that is planned to sit in the buffer. For each bank, L1 
 * while the sweep is active in the bank, a lone write is posted, so the port stays free
   for the sweep;
 * otherwise a write takes the port.
+
+The conflict with the other lane is known last in L1, so the plan for the write stage
+(port, buffer and drain of every bank) is made both with and without the losing lane,
+registered for both outcomes, and picked at L2 by the registered conflict. Only the
+valid bit and lane flag, which L1 reads again in the next cycle, are picked in L1.
 
 A posted word lives one cycle unless posted again, so a buffer is never full when a
 write needs it. L1 holds one lane when both lanes need one bank, for different words,
@@ -381,15 +411,25 @@ the key into way 0 if it is invalid, else into way 1 if it is invalid, else into
 way not used last, and marks that way as used last. A promotion writes the whole set in
 the cycle after its L7, taking the port ahead of every lookup, with the other way's key
 copied from its own read data. A lookup of the same set that read the RAM before that
-write lands sees the promoted key through a merge at L6 and L7, and the valid and
-last-used flops change at L7, so later lookups always see the promotion. A key is never
-promoted twice, and a promotion never erases another.
+write lands sees the promoted key through a merge at L6 and L7. The valid and last-used
+flops are read at L6 and written at L8 from the registered result. The two lookups ahead
+of a reader, in L7 and L8 when it reads, have not yet written them, so their updates are
+merged in: the one in L8 at the L6 read, the one in L7 at the compare. Every set compare
+behind these merges is registered a cycle early, when the two lookups were one stage
+apart further up, so no compare stands in front of the merge. Later lookups therefore
+always see the promotion. A key is never promoted twice, and a promotion never erases
+another.
 
 Contexts are 64 bits (57 used) in two fakeregfile_64x64 macros, one per way, addressed by
 set. At most one context update starts each cycle, so each update must see the one right
 ahead of it. L8 forwards the context from L10 (being written) and L11 (written in the
 cycle before, which the macro's read cannot see), and L9 loops its own result back in one
-cycle. A promotion starts from a zero context.
+cycle. The set compares for this forwarding are registered at L7. In L9 each count is
+stepped twice in parallel, from the loop's own result and from the value read at L8, and
+the loop and clear selects follow the incrementers, so the loop runs from a register
+through one incrementer and two multiplexers. The alerted bit is settled at L10, where
+the queue room is known, so it is forwarded there from L11 and L12 instead. A promotion
+starts from a zero context.
 
 The correlation rule of an update is:
 
@@ -418,25 +458,53 @@ flags raises it again. Alerts never stall the lanes.
 
 The alert chain runs from each end shard toward the center. Each hop merges the alert
 from its outer neighbour with its own queue's head into the ``alert_out`` register,
-round robin when both wait. The chain input passes from the pin through the merge
-straight into that register, so a hop costs one cycle (DR11). The input ready comes from
-a register, so an alert accepted while the output is busy parks in a one-entry skid
-buffer and the ready falls until it has moved on. At the center, the west and east chain
-ends each enter a two-entry skid buffer, are arbitrated round robin and drive
-``alert_valid`` and ``alert_data`` from a register.
+round robin when both wait. Every select of the merge comes from registered state (the
+round-robin pointer, the skid buffer's valid and the queue's count), so the chain input
+passes only a 2:1 multiplexer into ``alert_out`` and reaches the valid flops, and a hop
+costs one cycle (DR11). The input ready comes from a register, so an alert accepted while
+the merge is taken parks in a one-entry skid buffer and the ready falls until it has
+moved on.
+
+The output ready is registered too, so it enables no register at the hop. The output
+register loads its next alert on every edge, and a hold register keeps the alert shown
+in the cycle before. When the registered ready shows that the shown alert was not taken,
+``alert_out_valid`` is low for one cycle and the same alert is shown again in the next,
+while an alert loaded behind it waits in the hold register. For example, alert A is
+shown in cycle t and the inner neighbour's ready is low. Valid is low in t+1, A is shown
+again in t+2, and an alert B that the hop had already taken from its queue follows A.
+On the chain between shards ``alert_out_valid`` can therefore fall before its alert is
+taken, and ``alert_out_data`` can change while valid is low. Every receiver (the next
+hop, or a skid buffer at the center) takes an alert only in a cycle with valid and
+ready both high, so no alert is lost or shown twice. Only the top's alert port keeps
+valid and data stable until the alert is taken. Under backpressure a hop holds two
+alerts in its output and hold registers and one from its outer neighbour in the skid
+buffer.
+
+At the center, the west and east chain ends each enter a two-entry skid buffer, are
+arbitrated round robin and drive ``alert_valid`` and ``alert_data`` from a register.
 
 Which alerts are dropped under alert backpressure depends on ``alert_ready`` and on the
 arbitration. The allowed outcomes are those of the interface document, section Alert
-outcomes. With ``alert_ready`` high, a shard drains at least one record every eight
-cycles (it gets half of its hop, and its hop half of the next, down to the port), so
-a shard drops no alert unless it raises more than three alerts beyond one for every
-eight cycles of some interval. The testbench's workloads stay below that.
+outcomes. With ``alert_ready`` held low, a shard keeps six alerts of its own (four in
+its queue and two in its hop) and drops every further one. With ``alert_ready`` high, a
+shard with alerts waiting drains on average one record every eight cycles (it gets half
+of its hop, and its hop half of the next, down to the port). A retry on the chain leaves
+valid low for a cycle at that hop, so single records can fall a few cycles behind that
+rhythm. A shard drops no alert unless it raises more than three alerts beyond one
+for every eight cycles of some interval. The testbench's workloads stay below that.
 
 The management chain follows the alert chain. A request carries a hop count, the shard
-that receives zero answers, and the others pass it outward with one less. Status
-counters answer in the cycle after the request, counter reads when the sketch returns
-the value. Only one request is outstanding, so a response from outside never meets a
-local one.
+that receives zero answers, and the others pass it outward with one less. The request
+fields load on every edge and mean something only with their valid, so the request
+valid enables no register. Status counters answer in the cycle after the request,
+counter reads when the sketch returns the value. Only one request is outstanding, so a
+response from outside never meets a local one, and each hop keeps a registered flag
+that a request has gone outward. That flag selects the response input into the response
+register, so the response input passes only a 2:1 multiplexer.
+
+The status counters are 32 bits wide and step as two 16-bit halves. The carry into the
+upper half comes from flags, registered a cycle ahead, that the lower half is one or two
+steps from wrapping, so the count stays exact and no carry runs through all 32 bits.
 
 Registers and the clock crossing
 --------------------------------
@@ -531,15 +599,30 @@ registers, which must lie within 5% of the period (36 ps) of that mean (DR12). T
 insertion at each corner is given in the integration notes. SRAM clock pins are balanced
 with the flip-flops that drive them. ``reg_clk`` clocks only the register front end.
 
-Clock gates are ``fcor_icg`` (an ASAP7 ICG behind the wrapper). They gate the seed rows
-(one gate per row half), the configuration registers, the T2 and T3 stage registers and
-the bus launch registers. In test mode every gate's test enable is on.
+Clock gates are ``fcor_icg`` (an ASAP7 ICG behind the wrapper). In the top they gate the
+seed rows (one gate per row half), the configuration registers, the T2 and T3 stage
+registers and the bus launch registers. In a shard they gate each lane buffer's head
+register and each of its seven ring slots, the lane payload registers of L2, L3 and L4,
+the lane configuration registers and the lookup request registers, 26 gates in all.
+Each enable is a register or a superset of the entries that move, so no gate waits for
+the L1 decision. In test mode every gate's test enable is on.
 
 Every flip-flop is a scan flip-flop except the reset synchronizer stages
-(DFFASRHQNx1, DR7), which the reset pins bypass in test mode. Each shard has eight
-chains, and top chain i runs through its own segment and chain i of every shard. The
-chains are stitched in the layout, and the RTL ties ``scan_out`` low. The modes are
-``func`` and ``shift`` (scan shift with both clocks at 10 ns).
+(DFFASRHQNx1, DR7), which the reset pins bypass in test mode. The modes are ``func`` and
+``shift`` (scan shift with both clocks at 10 ns).
+
+Each shard has eight chains of about equal length, stitched by location after global
+placement, and the RTL ties a shard's ``scan_out`` low. Top chain i runs from
+``scan_in[i]`` through chain i of ``u_shard0``, ``u_shard1``, ``u_shard2``, ``u_shard5``,
+``u_shard4`` and ``u_shard3``, then through the top's own flops to ``scan_out[i]``. The
+east shards are mirrored, so their ``scan_in`` faces east: the chain crosses the center
+once, to ``u_shard5``, and then runs inward between abutting pins. SDFH has only a QN
+output, so every link of a chain inverts, and the stitching ends a chain with an
+inverter or a buffer so that each chain is non-inverting from its input port to its
+output port, at the shard and at the top. A synchronizer's two stages stay together in
+a chain, in order, and no chain ends on a synchronizer's first stage. A shift simulation
+of each placed netlist requires every chain to deliver a pattern non-inverted after
+exactly its length in clocks (the Tools notes, section Steps, give its command).
 
 Memories
 --------
@@ -629,23 +712,26 @@ levels add (DR10).
 Derived sizes and margins
 -------------------------
 
-The figures below are derived from the plan's counts and the kit's views. They are
-replaced by measured figures from the runs as those come in. Figures that rest on the
-typical-only SRAM Liberty are marked as estimates.
+The plan's figures below were derived from its counts and the kit's views before any
+RTL existed. Where a run has measured a figure since, the run is named and its figure
+replaces the plan's. Figures that rest on the typical-only SRAM Liberty, or on a
+placement without a clock tree or routing, are estimates.
 
 Cells per level
 ^^^^^^^^^^^^^^^
 
-The top is dominated by the seed matrix and the two hashers. The matrix is
+The plan sized the top from the seed matrix and the two hashers. The matrix is
 128 x 56 = 7,168 scan flip-flops at 0.3645 um2, or 2,613 um2. Each hasher has 56 output
 bits, each an AND of 128 key bits with a seed column and a 128-input XOR tree, about
 128 + 127 = 255 cells, so the two hashers are 2 x 56 x 255 = 28,560 cells at about
 0.095 um2, or 2,702 um2. Together that is 35,728 cells. The T1 to T4 registers (about
 1,900 bits), the alert port (about 800 bits of skid buffers and output register), the
-credit counters and the register block bring the top to about 38,000 synthesized cells
-and 6,400 um2, and about 43,000 placed cells once scan, hold buffers and the tree are in.
+credit counters and the register block brought the plan to about 38,000 synthesized
+cells and 6,400 um2, and about 43,000 placed cells once scan, hold buffers and the tree
+are in.
 
-A shard's storage is mostly pipeline and queue registers:
+The plan's estimate of a shard's flip-flops, updated for the RTL's lane buffer, write
+plan and alert hop:
 
 .. list-table::
    :header-rows: 1
@@ -654,31 +740,46 @@ A shard's storage is mostly pipeline and queue registers:
      - Flip-flops
    * - Pin registers, 2 lanes x 218 bits
      - 436
-   * - Lane buffers, 2 x 8 x 218
+   * - Lane buffers, 2 x (head register and seven slots) x 218
      - 3,488
    * - Epoch tags
      - 1,024
    * - Row pipelines L2 to L4 and history, 4 rows x 2 lanes x 322
      - 2,576
-   * - Posted buffers and plans, 4 rows x 4 banks x 79
-     - 1,264
+   * - Posted buffers and plans, 4 rows x 4 banks x 74
+     - 1,184
    * - Entry pipeline L2 to L4, 3 x 2 x 175
      - 1,050
    * - Lookup requests and queues, 2 x 9 x 208
      - 3,744
    * - Key-table and context pipelines, valid and last-used bits
      - 1,950
-   * - Alert record, queue and hop, 7 x 192
-     - 1,344
+   * - Alert record, queue and hop (output, hold and skid), 8 x 192
+     - 1,536
    * - Status counters, management hop, sweep
      - 600
    * - Total
-     - about 17,500
+     - about 17,600
 
-At 0.3645 um2 a flip-flop that is 6,380 um2. The plan's 44,000 placed cells leave about
-26,500 cells of logic and buffers at about 0.1 um2, or 2,650 um2, for about 9,030 um2 of
-cells in all. These counts are corrected by the first synthesis, at both ``LANES``
-settings (DR8).
+The plan put the shard at 44,000 placed cells: the flip-flops above and about 26,500
+cells of logic and buffers.
+
+The first synthesis corrected these counts (DR8). In the runs table, synth_3 gives the
+shard 76,936 cells (17,768 of them flip-flops, 11,188 um2) at ``LANES = 2`` and 61,173
+at ``LANES = 1``, and the top 44,044 cells (7,035 um2). Placement repair brought the
+shard to 84,446 cells (place_4, a factor of 1.10 over synthesis) and the top to 54,042
+(top_place_4, with taps and the channels' repeaters). ``LANES = 1`` would leave the shard
+far from 44,000 as well and forfeits the throughput target, so ``LANES`` stays 2 and the
+planned size is corrected instead. The specification's limits plan 88,000 cells for the
+shard and 76,000 for the top, and sign-off accepts up to 1.5 times the plan in the
+synthesized netlist.
+
+The timing work on the sketch and the back end since synth_3 added copies of the L1
+fields, write plans for both conflict outcomes, the hop's hold register and the
+registered chain selects. The RTL as it now stands synthesizes to about 84,000 cells for
+the shard (about 20,000 flip-flops) and about 44,000 for the top, a figure the runs
+table has yet to record. At the factor of placement repair the shard would place at
+about 92,000 cells (estimate), above the 88,000 planned but within what sign-off runs.
 
 Macro area and shard outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -687,21 +788,23 @@ From the kit's LEF views a fakeregfile_64x64 is 8.36 x 28.0 = 234.1 um2 and a
 fakeram7_64x256 is 33.25 x 46.8 = 1,556.1 um2. A shard holds
 18 x 234.1 + 1,556.1 = 5,770 um2 of macros.
 
-At 63% utilization the shard's cells need 9,030 / 0.63 = 14,330 um2, and with the macros
-the shard is 20,100 um2. At the full height between the channels (150 um) that is a
-shard of about 134 x 150 um.
+The plan gave the shard about 9,030 um2 of cells, which at 63% utilization and with the
+macros is 20,100 um2, or about 134 x 150 um at the full height between the channels. The
+outline script sizes the shard from the synthesized cell area instead. From synth_3
+(11,188 um2 of cells) it gives a shard core of 151.1 x 178.2 um and a shard of
+153.7 x 180.9 um, both taller than planned.
 
 Die and center region
 ^^^^^^^^^^^^^^^^^^^^^
 
-The top's placed area is about 6,400 x 43,000 / 38,000 = 7,240 um2, which at 63% needs
-11,500 um2. The center region has the shards' 150 um of height less about 6 um of pin and
-ring margin, so it is 11,500 / 144, or about 80 um wide (DR9).
-
-The strip is then 6 x 134 + 80 + 7 x 3 (gaps) = 905 um wide and 150 + 2 x 12 + 4 = 178 um
-high, close to 5:1. The floorplan script derives the final outline from the first
-synthesis in the same way, solving for a 5:1 die, and the outline is fixed at RTL
-freeze. We expect about 890 to 905 by 178 um.
+The plan put the top at about 7,240 um2 placed, which at 63% over the 144 um of usable
+height gave a center region about 80 um wide (DR9) and a strip of about 905 x 178 um.
+The outline script sizes the center region from the top's own synthesized cells at the
+same utilization and solves for a 5:1 strip with 12 um channels and 3 um gaps. From
+synth_3 (7,035 um2) the center region is 62.7 x 178.2 um, narrower than planned because
+the strip is taller and the top's cells take less area than the plan estimated, and the
+strip is 1,005.8 x 204.9 um. After placement repair the center region is at 62.5%
+(top_place_4). The outline is fixed at RTL freeze from the synthesis of that RTL.
 
 Channel tracks
 ^^^^^^^^^^^^^^
@@ -750,13 +853,13 @@ Key-bus wire budget
 ^^^^^^^^^^^^^^^^^^^
 
 A bus entry has one cycle from the launch register in the center to the shard's pin
-register. The farthest pins are those of ``u_shard0`` and ``u_shard5``, about 300 um
-from the launch registers when the pins are spread over the inner half of their north or
-south edge, and 380 um at worst. After the launch register's clock to output (about
-50 ps), setup (25 ps), uncertainty (21 ps) and derate (about 30 ps), about 590 ps is
-left. A repeated M6 wire at the slow corner costs roughly 60 to 70 ps per 100 um
-(estimate, to be replaced by the first routed top), so 380 um takes about 250 ps and
-leaves more than half the cycle.
+register. The farthest pins are those of ``u_shard0`` and ``u_shard5``. In the strip of
+the first synthesis they lie about 350 to 430 um from the launch registers when the pins
+are spread over the inner half of their north or south edge, and 500 um at worst. After
+the launch register's clock to output (about 50 ps), setup (25 ps), uncertainty (21 ps)
+and derate (about 30 ps), about 590 ps is left. A repeated M6 wire at the slow corner
+costs roughly 60 to 70 ps per 100 um (estimate, to be replaced by the first routed top),
+so 500 um takes about 325 ps and leaves about 265 ps.
 
 Credit round trip and lane-buffer depth
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -808,7 +911,7 @@ cycle of ``alert_valid`` for the alert it raises:
      - 19 to 21
 
 The bound is 24 cycles for every shard, which leaves three cycles of margin at the end
-shards.
+shards. The testbench measures 21 cycles at the worst shard (``test=latency``).
 
 Throughput
 ^^^^^^^^^^
@@ -847,10 +950,12 @@ traffic.
 IR drop
 ^^^^^^^
 
-A shard's macros draw 18 x 1.1 + 2.4 = 22.2 mW, or 1.10 W/mm2 over its 0.0201 mm2, and
-its logic about 0.8 W/mm2 more (estimate, from the plan), so a shard runs at about
-1.9 W/mm2 and 38 mW. The six shards and the top draw about 240 mW, or 380 mA at
-0.63 V.
+A shard's macros draw 18 x 1.1 + 2.4 = 22.2 mW. The plan spread that over a shard of
+0.0201 mm2 (1.10 W/mm2), and the shard of the first synthesis is 153.7 x 180.9 um, or
+0.0278 mm2 (0.80 W/mm2). With the plan's estimate of about 0.8 W/mm2 for the logic, a
+shard runs at about 1.6 W/mm2 and 44 mW (estimate). The six shards and the top draw about
+280 mW, or 440 mA at 0.63 V (estimate). The power check on the routed design replaces
+these figures.
 
 .. list-table::
    :header-rows: 1
@@ -864,8 +969,9 @@ its logic about 0.8 W/mm2 more (estimate, from the plan), so a shard runs at abo
        pins to the rails
    * - Top
      - 2.25% (14.2 mV)
-     - 1.69% per W/mm2 with single-point bumps at 50 um pitch gives 3.2%, so the pad
-       patches and the bump pitch must bring the coefficient below 1.18% per W/mm2
+     - 1.69% per W/mm2 with single-point bumps at 50 um pitch gives 2.7% at 1.6 W/mm2, so
+       the pad patches and the bump pitch must bring the coefficient below 1.41% per
+       W/mm2 (estimate)
 
 Verification
 ------------
