@@ -31,3 +31,4 @@ top_place_7,fcor,2,placement repair,52785,8784,28.6,-466.6,-16346,,,,12.0,90,934
 top_place_8,fcor,2,global placement,53198,8871,28.9,-993.0,-35396,,,,13.4,51,930
 top_place_8,fcor,2,detailed placement,53822,8947,29.1,-421.5,-29958,,,,13.2,70,930
 top_place_8,fcor,2,placement repair,52893,8773,28.6,-192.6,-9136,,0,,13.1,91,930
+top_place_9,fcor,2,placement repair,53123,8802,28.7,-189.0,-7736,,,,13.6,83,930

@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells
-# The M6 straps take about 14 of the 166 M6 tracks of a channel, which leaves the key bus
+# The M6 straps take about 11 of the 166 M6 tracks of a channel, which leaves the key bus
 # its share. M7 straps cover a fifth of the M7 tracks over the center region.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
