@@ -506,6 +506,67 @@ module fcor_tb;
         return key_where(shard, any, any, any);
     endfunction
 
+    // a key of a shard and key-table set that shares no counter with the list
+    function automatic key_t key_in_set(int shard, int set, ref key_t avoid[$]);
+        for (int attempt = 0; attempt < 2000000; attempt++) begin
+            key_t key = random_key();
+            hash_t h = sb.hash(key);
+            bit ok = Reference::shard_of(h) == shard && int'(h[5:0]) == set;
+            if (ok) begin
+                foreach (avoid[i]) begin
+                    if (shares_counter(key, avoid[i])) begin
+                        ok = 0;
+                        break;
+                    end
+                end
+            end
+            if (ok) return key;
+        end
+        fail("no key found for a key-table set");
+        return '0;
+    endfunction
+
+    // a key of a shard whose index in one row is given
+    function automatic key_t key_with_index(int shard, int row, int index);
+        for (int attempt = 0; attempt < 4000000; attempt++) begin
+            key_t key = random_key();
+            hash_t h = sb.hash(key);
+            if (Reference::shard_of(h) == shard && Reference::row_index(h, row) == index) return key;
+        end
+        fail("no key found for a row index");
+        return '0;
+    endfunction
+
+    // A key of shard s in words 32 to 63 of every row, which the sweep reaches last
+    function automatic key_t late_key(int shard);
+        for (int attempt = 0; attempt < 4000000; attempt++) begin
+            key_t key = random_key();
+            hash_t h = sb.hash(key);
+            bit ok = Reference::shard_of(h) == shard;
+            for (int r = 0; r < 4 && ok; r++) begin
+                if (((Reference::row_index(h, r) >> 2) & 32) == 0) ok = 0;
+            end
+            if (ok) return key;
+        end
+        fail("no key found in the late words");
+        return '0;
+    endfunction
+
+    // A key of the same shard whose word in one row has the same low four address bits as the
+    // given key's there, in another bank or word group, so that its epoch tag is written next to it
+    function automatic key_t near_key(key_t base, int row);
+        int shard = key_shard(base);
+        int word = key_index(base, row) >> 2;
+        for (int attempt = 0; attempt < 4000000; attempt++) begin
+            key_t key = random_key();
+            hash_t h = sb.hash(key);
+            int other = Reference::row_index(h, row) >> 2;
+            if (Reference::shard_of(h) == shard && (other & 15) == (word & 15) && (other >> 4) != (word >> 4)) return key;
+        end
+        fail("no key found next to a word");
+        return '0;
+    endfunction
+
     // a random key that shares no counter with any key of the list
     function automatic key_t fresh_key(ref key_t avoid[$]);
         for (int attempt = 0; attempt < 100000; attempt++) begin
@@ -554,7 +615,7 @@ module fcor_tb;
             @(posedge core_clk);
         end
         alert_ready_mode = 0;
-        cycles(300);
+        cycles(150);
         while (cycle - last_alert_cycle < 100) begin
             @(posedge core_clk);
             waited++;
@@ -568,20 +629,24 @@ module fcor_tb;
     endtask
 
     // counters may halve during the read when epochs are short, so the window's values are allowed
-    task automatic check_key(key_t key, input string what);
+    task automatic check_counter(int s, int r, int i, input string what);
+        int low = sb.count_lo[s][r][i];
+        int high = sb.count_hi[s][r][i];
+        logic [31:0] value;
+        reg_read_task(counter_addr(s, r, i), value);
+        if (sb.count_lo[s][r][i] < low) low = sb.count_lo[s][r][i];
+        if (sb.count_hi[s][r][i] > high) high = sb.count_hi[s][r][i];
+        if (int'(value) < low || int'(value) > high) begin
+            fail($sformatf("%s: COUNTER[%0d][%0d] of shard %0d is %0d, expected %0d..%0d", what, r, i, s, value, low, high));
+        end
+    endtask
+
+    task automatic check_key(key_t key, input string what, input int only_row = -1);
         hash_t h = sb.hash(key);
         int s = Reference::shard_of(h);
         for (int r = 0; r < 4; r++) begin
-            int i = Reference::row_index(h, r);
-            int low = sb.count_lo[s][r][i];
-            int high = sb.count_hi[s][r][i];
-            logic [31:0] value;
-            reg_read_task(counter_addr(s, r, i), value);
-            if (sb.count_lo[s][r][i] < low) low = sb.count_lo[s][r][i];
-            if (sb.count_hi[s][r][i] > high) high = sb.count_hi[s][r][i];
-            if (int'(value) < low || int'(value) > high) begin
-                fail($sformatf("%s: COUNTER[%0d][%0d] of shard %0d (key %h) is %0d, expected %0d..%0d", what, r, i, s, key,
-                               value, low, high));
+            if (only_row < 0 || only_row == r) begin
+                check_counter(s, r, Reference::row_index(h, r), $sformatf("%s (key %h)", what, key));
             end
         end
     endtask
@@ -973,6 +1038,8 @@ module fcor_tb;
         key_t pool1[$];
         key_t base;
         int done = 0;
+        key_t late[$];
+        key_t near[$];
         watchdog_cycles = 120000;
         start();
         reg_write_task(A_EPOCH_LEN, 256);
@@ -986,10 +1053,13 @@ module fcor_tb;
         if (with_cases) begin
             dr4_body();
             backpressure_body();
+            tables_body();
             reg_write_task(A_THRESHOLD, 1024);
             reg_write_task(A_SYN_MIN, 16);
             reg_write_task(A_EMPTY_MIN, 32);
             reg_write_task(A_WINDOW_LEN, 64);
+            pin_audit();
+            $display("BENCH epochs: the cases inside the first epoch ended %0d cycles before its expiry", sb.next_expiry - cycle);
             if (cycle > sb.next_expiry - 1000) fail("the cases inside the first epoch ran past it");
         end
         while (sb.epochs < 4) @(posedge core_clk);
@@ -1058,31 +1128,49 @@ module fcor_tb;
         if (!done) fail("the DR3 case never placed its key on both sides of a tick");
 
         // the tick's exact place: one fresh key a cycle across an expiry, after which epochs are long
+        // Keys in the words that the sweep reaches last are counted before the last two short
+        // epochs end, and words beside them are updated right after the last expiry.
+        for (int g = 0; g < 6; g++) begin
+            late.push_back(late_key(g));
+            for (int r = 0; r < 4; r++) near.push_back(near_key(late[g], r));
+        end
+        for (int n = 0; n < 12; n++) begin
+            foreach (late[g]) push(make_desc(late[g], random_key(), 8'h00, 16'd0));
+        end
+        while (stim_desc.size() > 0 || desc_valid) @(posedge core_clk);
         while (sb.in_band(cycle) || cycle > sb.next_expiry - 200) @(posedge core_clk);
         reg_write_task(A_EPOCH_LEN, 65536);
         begin
             key_t probe[$];
+            int probe_stamp[20];
             int expiry = sb.next_expiry;
             int first_new = 1000;
             stim_desc.delete();
             stim_gap.delete();
-            while (cycle < expiry - 12) @(posedge core_clk);
             for (int j = 0; j < 20; j++) begin
                 probe.push_back(fresh_key(used));
                 used.push_back(probe[j]);
+            end
+            while (cycle < expiry - 12) @(posedge core_clk);
+            for (int j = 0; j < 20; j++) begin
+                probe_stamp[j] = stamp;
                 push(make_desc(probe[j], fresh_key(used), 8'h00, 16'd0));
+                if (j == 14) begin
+                    foreach (near[i]) push(make_desc(random_key(), near[i], 8'h00, 16'd0));
+                end
             end
             while (stim_desc.size() > 0 || desc_valid) @(posedge core_clk);
             drain();
             foreach (probe[j]) begin
                 logic [31:0] value;
                 hash_t h = sb.hash(probe[j]);
-                int offset = accept_cycle_of[stamp - 20 + j] - expiry;
+                int offset = accept_cycle_of[probe_stamp[j]] - expiry;
                 reg_read_task(counter_addr(Reference::shard_of(h), 0, Reference::row_index(h, 0)), value);
                 if (value == 1 && offset < first_new) first_new = offset;
             end
             $display("BENCH epochs: the first descriptor of the new epoch was accepted %0d cycles after the expiry", first_new);
             if (first_new != 0) fail($sformatf("the tick falls %0d cycles after the specification's expiry", first_new));
+            foreach (late[g]) check_key(late[g], "halved by the sweep");
         end
         foreach (pool0[i]) if (i < 4) checked.push_back(pool0[i]);
         foreach (pool1[i]) if (i < 4) checked.push_back(pool1[i]);
@@ -1326,8 +1414,9 @@ module fcor_tb;
         register_map();
 
         // core reset alone, mid-traffic, with a descriptor and a read waiting at its end
-        reg_write_task(A_THRESHOLD, 500);
-        traffic(used, 400);
+        reg_write_task(A_THRESHOLD, 2);
+        lookup_pairs(used, 6 * $urandom_range(20, 30) + $urandom_range(0, 5));
+        traffic(used, 300);
         cycles($urandom_range(50, 250));
         core_reset_pulse();
         fork
@@ -1340,8 +1429,12 @@ module fcor_tb;
             end
             expect_read(A_THRESHOLD, 1024, "THRESHOLD read in the first reg_clk cycle after a core reset");
         join
-        traffic(used, 200);
+        // a queue pointer left by the reset would hand out stale lookups here
+        reg_write_task(A_THRESHOLD, 2);
+        lookup_pairs(used, 60);
+        traffic(used, 100);
         check_keys_only(checked, "core reset");
+        reg_write_task(A_THRESHOLD, 1024);
 
         // register reset alone, mid-traffic and mid-write; traffic must not notice
         traffic(used, 600);
@@ -1370,7 +1463,9 @@ module fcor_tb;
 
         // both resets, mid-traffic and mid-read
         reg_write_task(A_SYN_MIN, 99);
-        traffic(used, 500);
+        reg_write_task(A_THRESHOLD, 2);
+        lookup_pairs(used, 6 * $urandom_range(15, 25) + $urandom_range(0, 5));
+        traffic(used, 400);
         cycles(150);
         fork
             reg_read_task(A_SYN_MIN, value);
@@ -1385,7 +1480,9 @@ module fcor_tb;
         checked.push_back(fresh_key(used));
         push(make_desc(checked[2], checked[2], 8'h02, 16'd0));
         expect_read(A_SYN_MIN, 16, "SYN_MIN in the first reg_clk cycle after both resets", 1);
-        traffic(used, 200);
+        reg_write_task(A_THRESHOLD, 2);
+        lookup_pairs(used, 60);
+        traffic(used, 100);
         check_all(checked, "both resets");
     endtask
 
@@ -1437,6 +1534,159 @@ module fcor_tb;
         sb.strict_no_drop = 1;
         for (int n = 0; n < 300; n++) push(make_desc(fresh_key(used), n % 2 ? d1 : d2, 8'h02, 16'd0));
         check_all(checked, "DR6 after backpressure");
+    endtask
+
+    // ------------------------------------------------------------------
+    // key-table sets, lookup queues, context forwarding, row pins and the management decode
+
+    task automatic check_lookups(input string what);
+        drain();
+        for (int s = 0; s < 6; s++) begin
+            expect_read(shard_addr(s, S_LOOKUPS), sb.lookups[s], $sformatf("%s: shard %0d LOOKUPS", what, s));
+            expect_read(shard_addr(s, S_PROMOTIONS), sb.promotions[s], $sformatf("%s: shard %0d PROMOTIONS", what, s));
+        end
+        if (sb.errors > 0) errors += sb.errors;
+        sb.errors = 0;
+    endtask
+
+    // a key-table set of a shard that is free in the reference and not in the list
+    function automatic int free_set(int shard, ref int taken[$]);
+        for (int attempt = 0; attempt < 1000; attempt++) begin
+            int set = $urandom_range(0, 63);
+            bit ok = !sb.way_valid[shard][set][0] && !sb.way_valid[shard][set][1];
+            foreach (taken[i]) if (taken[i] == set) ok = 0;
+            if (ok) begin
+                taken.push_back(set);
+                return set;
+            end
+        end
+        fail("no free key-table set");
+        return 0;
+    endfunction
+
+    // Both lanes of every shard look up in one cycle (threshold 2), so the lookup queues fill.
+    // Flags ACK with a payload raise no alert.
+    task automatic lookup_pairs(ref key_t used[$], input int count);
+        key_t src[6];
+        key_t dst[6];
+        for (int s = 0; s < 6; s++) begin
+            int taken[$];
+            src[s] = key_in_set(s, free_set(s, taken), used);
+            used.push_back(src[s]);
+            dst[s] = key_in_set(s, free_set(s, taken), used);
+            used.push_back(dst[s]);
+        end
+        for (int n = 0; n < count; n++) begin
+            push(make_desc(src[n % 6], dst[n % 6], 8'h10, 16'd64));
+        end
+    endtask
+
+    // Shard s tests set bit s with threshold 2. Lane 1 puts two keys in one set and a third in
+    // the set that differs in that bit alone, lane 0 the reverse, so a set bit routed wrong makes
+    // three keys share a set and shows in PROMOTIONS. Both lanes look up in the same cycle. A
+    // fourth pair is looked up in consecutive cycles, so its second lookup meets its promotion
+    // in flight and must hit.
+    task automatic keytable_sets(ref key_t used[$]);
+        for (int s = 0; s < 6; s++) begin
+            int mask = 1 << s;
+            int taken[$];
+            int set1;
+            int set0;
+            key_t src[4];
+            key_t dst[4];
+            for (int attempt = 0; attempt < 1000; attempt++) begin
+                bit ok;
+                set1 = $urandom_range(0, 63) & ~mask;
+                set0 = $urandom_range(0, 63) & ~mask;
+                ok = set0 != set1;
+                for (int w = 0; w < 2; w++) begin
+                    if (sb.way_valid[s][set1][w] || sb.way_valid[s][set1 | mask][w]) ok = 0;
+                    if (sb.way_valid[s][set0][w] || sb.way_valid[s][set0 | mask][w]) ok = 0;
+                end
+                if (ok) break;
+            end
+            taken.push_back(set1);
+            taken.push_back(set1 | mask);
+            taken.push_back(set0);
+            taken.push_back(set0 | mask);
+            dst[0] = key_in_set(s, set1 | mask, used); used.push_back(dst[0]);
+            dst[1] = key_in_set(s, set1 | mask, used); used.push_back(dst[1]);
+            dst[2] = key_in_set(s, set1, used);        used.push_back(dst[2]);
+            src[0] = key_in_set(s, set0, used);        used.push_back(src[0]);
+            src[1] = key_in_set(s, set0, used);        used.push_back(src[1]);
+            src[2] = key_in_set(s, set0 | mask, used); used.push_back(src[2]);
+            src[3] = key_in_set(s, free_set(s, taken), used); used.push_back(src[3]);
+            dst[3] = key_in_set(s, free_set(s, taken), used); used.push_back(dst[3]);
+            for (int round = 0; round < 4; round++) begin
+                for (int k = 0; k < 3; k++) push(make_desc(src[k], dst[k], 8'h10, 16'd64));
+            end
+            for (int round = 0; round < 4; round++) push(make_desc(src[3], dst[3], 8'h10, 16'd64));
+        end
+    endtask
+
+    // With SYN_MIN 2 and WINDOW_LEN 6 a key alerts once in each window of six updates. Its
+    // updates come one to four cycles apart, so every alert and window clear meets a following
+    // update in each stage of the context pipeline, which must forward it.
+    task automatic context_spacing(ref key_t used[$]);
+        for (int s = 0; s < 6; s++) begin
+            int taken[$];
+            key_t k = key_in_set(s, free_set(s, taken), used);
+            used.push_back(k);
+            for (int n = 0; n < 48; n++) begin
+                key_t other = fresh_key(used);
+                used.push_back(other);
+                push((s % 2) ? make_desc(k, other, 8'h02, 16'd0) : make_desc(other, k, 8'h02, 16'd0),
+                     n < 4 ? 0 : $urandom_range(0, 3));
+            end
+        end
+    endtask
+
+    // Shard offsets below the counters decode bits 11:4 as well, so an alias of STATUS or
+    // UPDATES1 must read zero.
+    task automatic mgmt_aliases();
+        for (int s = 0; s < 6; s++) begin
+            expect_read(shard_addr(s, (16 << s) | S_STATUS), 0, $sformatf("shard %0d offset %h", s, (16 << s) | S_STATUS));
+            expect_read(shard_addr(s, ((s % 2) ? 'h800 : 'h400) | S_UPDATES1), 0,
+                        $sformatf("shard %0d offset %h", s, ((s % 2) ? 'h800 : 'h400) | S_UPDATES1));
+        end
+    endtask
+
+    // Every row-index bit of the pins at both values: per shard a key on each lane, a lane 1
+    // key for each row whose index there is the complement, and one such key on lane 0.
+    task automatic pin_audit();
+        key_t keys[$];
+        int rows[$];
+        for (int s = 0; s < 6; s++) begin
+            key_t x0 = key_in_shard(s);
+            key_t x1 = key_in_shard(s);
+            key_t y;
+            keys.push_back(x0); rows.push_back(-1);
+            keys.push_back(x1); rows.push_back(-1);
+            for (int n = 0; n < 3; n++) push(make_desc(x0, x1, 8'h00, 16'd0));
+            for (int r = 0; r < 4; r++) begin
+                y = key_with_index(s, r, ~key_index(x1, r) & 1023);
+                keys.push_back(y); rows.push_back(r);
+                for (int n = 0; n < 3; n++) push(make_desc(random_key(), y, 8'h00, 16'd0));
+            end
+            y = key_with_index(s, s % 4, ~key_index(x0, s % 4) & 1023);
+            keys.push_back(y); rows.push_back(s % 4);
+            for (int n = 0; n < 3; n++) push(make_desc(y, random_key(), 8'h00, 16'd0));
+        end
+        drain();
+        foreach (keys[i]) check_key(keys[i], "pin audit", rows[i]);
+        if (sb.errors > 0) errors += sb.errors;
+        sb.errors = 0;
+    endtask
+
+    task automatic tables_body();
+        key_t used[$];
+        mgmt_aliases();
+        reg_write_task(A_THRESHOLD, 2);
+        reg_write_task(A_SYN_MIN, 2);
+        reg_write_task(A_WINDOW_LEN, 6);
+        keytable_sets(used);
+        context_spacing(used);
+        check_lookups("key-table sets and context forwarding");
     endtask
 
     // ------------------------------------------------------------------
