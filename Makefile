@@ -241,8 +241,7 @@ check: check-withdrawn test-withdrawn test-cell-mix test-floorplan check-floorpl
 	signoff run signoff/fcor.toml --only lock,design --out $(BUILD)/signoff-check/fcor
 
 # protocol models (outside CI)
-model:
-	@if [ -d murphi ] && [ -f murphi/Makefile ]; then $(MAKE) -C murphi; else echo "murphi/ has no Makefile yet"; exit 1; fi
+include murphi/model.mk
 
 bench:
 	signoff run signoff/fcor.toml --only lock,design,bench

@@ -55,7 +55,10 @@ at the port when the core reset asserts, or that arrives during it, is held and 
 performed once the core is out of reset. Its ``reg_ack`` comes only after that.
 A request whose acknowledge had already been seen by the front end while the core was
 out of reset completes normally, and its effect is then lost to the reset like every
-other core register.
+other core register. This can happen only when the core reset asserts less than three
+``reg_clk`` cycles (30 ns) before ``reg_ack`` rises; a core reset asserted earlier is
+seen by the front end, which then holds the request until the core has performed it
+after the reset.
 
 A register reset alone clears the front end. ``reg_ack`` is low during it and a
 request that was pending is abandoned. If the core had already performed a write,
