@@ -111,7 +111,7 @@ TOP_REPORTS := $(BUILD)/fcor/reports
 top-reports:
 	mkdir -p $(TOP_REPORTS)
 	for stage in 3_3_place_gp 3_5_place_dp 3_6_place_repair_timing; do \
-	    REPORT_ODB=$(TOP_RESULTS)/$$stage.odb REPORT_FILE=$(TOP_REPORTS)/$$stage.txt REPORT_SDC=flow/sdc/fcor_func.sdc \
+	    REPORT_ODB=$(TOP_RESULTS)/$$stage.odb REPORT_FILE=$(TOP_REPORTS)/$$stage.txt REPORT_SDC=flow/fcor/blocks.sdc FCOR_FUNC_SDC=flow/sdc/fcor_func.sdc \
 	        REPORT_LIBS='$(TOP_REPORT_LIBS)' FLOW_HOME=$(FLOW_HOME) \
 	        $(PNR_SHELL) -exit flow/scripts/top_place_report.tcl > $(TOP_REPORTS)/$$stage.log 2>&1 || exit 1; \
 	done

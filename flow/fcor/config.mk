@@ -19,7 +19,10 @@ export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/fcor_shard_views/fcor_shard_slow.l
 export GDS_ALLOW_EMPTY = fake.*
 
 # constraints
-export SDC_FILE = $(PROJECT_DIR)/flow/sdc/fcor_func.sdc
+# The flow times the shards through their views and reads the functional SDC through
+# blocks.sdc; sign-off reads fcor_func.sdc alone, on the flat layout.
+export FCOR_FUNC_SDC = $(PROJECT_DIR)/flow/sdc/fcor_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/flow/fcor/blocks.sdc
 export FCOR_SDC = $(SDC_FILE)
 
 # floorplan

@@ -97,6 +97,50 @@ module fcor #(
     logic [5:0]   src_credit;
     logic [5:0]   dst_credit;
     logic [5:0]   init_done;
+    logic [5:0]   shard_credit_src;
+    logic [5:0]   shard_credit_dst;
+    logic [5:0]   shard_init_done;
+    logic [3:0]   far_init_done;
+    logic [1:0]   west_src_valid;
+    logic [1:0]   west_src_has_key;
+    logic [127:0] west_src_key;
+    logic [39:0]  west_src_row;
+    logic [5:0]   west_src_set;
+    logic [7:0]   west_src_flags;
+    logic         west_src_payload;
+    logic [31:0]  west_src_time;
+    logic         west_src_tick;
+    logic         west_src_cfg;
+    logic [1:0]   west_dst_valid;
+    logic [1:0]   west_dst_has_key;
+    logic [127:0] west_dst_key;
+    logic [39:0]  west_dst_row;
+    logic [5:0]   west_dst_set;
+    logic [7:0]   west_dst_flags;
+    logic         west_dst_payload;
+    logic [31:0]  west_dst_time;
+    logic         west_dst_tick;
+    logic         west_dst_cfg;
+    logic [1:0]   east_src_valid;
+    logic [1:0]   east_src_has_key;
+    logic [127:0] east_src_key;
+    logic [39:0]  east_src_row;
+    logic [5:0]   east_src_set;
+    logic [7:0]   east_src_flags;
+    logic         east_src_payload;
+    logic [31:0]  east_src_time;
+    logic         east_src_tick;
+    logic         east_src_cfg;
+    logic [1:0]   east_dst_valid;
+    logic [1:0]   east_dst_has_key;
+    logic [127:0] east_dst_key;
+    logic [39:0]  east_dst_row;
+    logic [5:0]   east_dst_set;
+    logic [7:0]   east_dst_flags;
+    logic         east_dst_payload;
+    logic [31:0]  east_dst_time;
+    logic         east_dst_tick;
+    logic         east_dst_cfg;
 
     // registers
     logic                         init_ok;
@@ -348,7 +392,7 @@ module fcor #(
     // Both port registers are clear whenever the synchronizer has released ahead of the reset
     // pipeline, so its rising edge never reaches desc_ready or alert_valid and only the
     // asynchronous fall needs to be timed.
-    release_after_clear: assert property (@(posedge core_clk) disable iff ($isunknown({core_rst_sync_n, top_rst_n}))
+    release_after_clear: assert property (@(posedge core_clk) disable iff ((^{core_rst_sync_n, top_rst_n}) === 1'bx)
         !core_rst_sync_n || top_rst_n || (!desc_ready_q && !alert_valid_q));
 
     // West chains run from u_shard2 outward to u_shard0, east chains from u_shard3 to u_shard5.
@@ -412,35 +456,167 @@ module fcor #(
     assign scan_chain[0] = scan_in;
     assign scan_out      = scan_chain[6];
 
+    // far-shard repeater stages of both buses
+    // u_shard0, u_shard1, u_shard4 and u_shard5 take their entries one cycle after u_shard2
+    // and u_shard3, and return credits and init_done one cycle later.
+    fcor_bus_stage u_west_src_stage (
+        .clk             (core_clk),
+        .rst_n           (top_rst_n),
+        .test_mode       (test_mode),
+        .in_valid        ({src_valid[1], src_valid[0]}),
+        .in_has_key      ({src_has_key[1], src_has_key[0]}),
+        .in_key          (src_key),
+        .in_row          (src_row),
+        .in_set          (src_set),
+        .in_flags        (src_flags),
+        .in_payload      (src_payload),
+        .in_time         (src_time),
+        .in_tick         (src_tick),
+        .in_cfg          (src_cfg),
+        .out_valid       (west_src_valid),
+        .out_has_key     (west_src_has_key),
+        .out_key         (west_src_key),
+        .out_row         (west_src_row),
+        .out_set         (west_src_set),
+        .out_flags       (west_src_flags),
+        .out_payload     (west_src_payload),
+        .out_time        (west_src_time),
+        .out_tick        (west_src_tick),
+        .out_cfg         (west_src_cfg),
+        .shard_credit    ({shard_credit_src[1], shard_credit_src[0]}),
+        .credit          ({src_credit[1], src_credit[0]})
+    );
+
+    fcor_bus_stage u_west_dst_stage (
+        .clk             (core_clk),
+        .rst_n           (top_rst_n),
+        .test_mode       (test_mode),
+        .in_valid        ({dst_valid[1], dst_valid[0]}),
+        .in_has_key      ({dst_has_key[1], dst_has_key[0]}),
+        .in_key          (dst_key),
+        .in_row          (dst_row),
+        .in_set          (dst_set),
+        .in_flags        (dst_flags),
+        .in_payload      (dst_payload),
+        .in_time         (dst_time),
+        .in_tick         (dst_tick),
+        .in_cfg          (dst_cfg),
+        .out_valid       (west_dst_valid),
+        .out_has_key     (west_dst_has_key),
+        .out_key         (west_dst_key),
+        .out_row         (west_dst_row),
+        .out_set         (west_dst_set),
+        .out_flags       (west_dst_flags),
+        .out_payload     (west_dst_payload),
+        .out_time        (west_dst_time),
+        .out_tick        (west_dst_tick),
+        .out_cfg         (west_dst_cfg),
+        .shard_credit    ({shard_credit_dst[1], shard_credit_dst[0]}),
+        .credit          ({dst_credit[1], dst_credit[0]})
+    );
+
+    fcor_bus_stage u_east_src_stage (
+        .clk             (core_clk),
+        .rst_n           (top_rst_n),
+        .test_mode       (test_mode),
+        .in_valid        ({src_valid[5], src_valid[4]}),
+        .in_has_key      ({src_has_key[5], src_has_key[4]}),
+        .in_key          (src_key),
+        .in_row          (src_row),
+        .in_set          (src_set),
+        .in_flags        (src_flags),
+        .in_payload      (src_payload),
+        .in_time         (src_time),
+        .in_tick         (src_tick),
+        .in_cfg          (src_cfg),
+        .out_valid       (east_src_valid),
+        .out_has_key     (east_src_has_key),
+        .out_key         (east_src_key),
+        .out_row         (east_src_row),
+        .out_set         (east_src_set),
+        .out_flags       (east_src_flags),
+        .out_payload     (east_src_payload),
+        .out_time        (east_src_time),
+        .out_tick        (east_src_tick),
+        .out_cfg         (east_src_cfg),
+        .shard_credit    ({shard_credit_src[5], shard_credit_src[4]}),
+        .credit          ({src_credit[5], src_credit[4]})
+    );
+
+    fcor_bus_stage u_east_dst_stage (
+        .clk             (core_clk),
+        .rst_n           (top_rst_n),
+        .test_mode       (test_mode),
+        .in_valid        ({dst_valid[5], dst_valid[4]}),
+        .in_has_key      ({dst_has_key[5], dst_has_key[4]}),
+        .in_key          (dst_key),
+        .in_row          (dst_row),
+        .in_set          (dst_set),
+        .in_flags        (dst_flags),
+        .in_payload      (dst_payload),
+        .in_time         (dst_time),
+        .in_tick         (dst_tick),
+        .in_cfg          (dst_cfg),
+        .out_valid       (east_dst_valid),
+        .out_has_key     (east_dst_has_key),
+        .out_key         (east_dst_key),
+        .out_row         (east_dst_row),
+        .out_set         (east_dst_set),
+        .out_flags       (east_dst_flags),
+        .out_payload     (east_dst_payload),
+        .out_time        (east_dst_time),
+        .out_tick        (east_dst_tick),
+        .out_cfg         (east_dst_cfg),
+        .shard_credit    ({shard_credit_dst[5], shard_credit_dst[4]}),
+        .credit          ({dst_credit[5], dst_credit[4]})
+    );
+
+    // the near shards return credits directly
+    assign src_credit[2] = shard_credit_src[2];
+    assign src_credit[3] = shard_credit_src[3];
+    assign dst_credit[2] = shard_credit_dst[2];
+    assign dst_credit[3] = shard_credit_dst[3];
+
+    // init_done of the far shards passes a register on its way to the center
+    always_ff @(posedge core_clk) begin
+        if (!top_rst_n) begin
+            far_init_done <= '0;
+        end else begin
+            far_init_done <= {shard_init_done[5:4], shard_init_done[1:0]};
+        end
+    end
+
+    assign init_done = {far_init_done[3:2], shard_init_done[3:2], far_init_done[1:0]};
+
     // shards, west to east
     // The hardened shard takes its lane count from fcor_pkg, as it was built, so no
     // instance overrides it.
     fcor_shard u_shard0 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[0]),
-        .src_valid          (src_valid[0]),
-        .dst_valid          (dst_valid[0]),
-        .src_key            (src_key),
-        .dst_key            (dst_key),
-        .src_row            (src_row),
-        .dst_row            (dst_row),
-        .src_set            (src_set),
-        .dst_set            (dst_set),
-        .src_flags          (src_flags),
-        .dst_flags          (dst_flags),
-        .src_payload        (src_payload),
-        .dst_payload        (dst_payload),
-        .src_time           (src_time),
-        .dst_time           (dst_time),
-        .src_tick           (src_tick),
-        .dst_tick           (dst_tick),
-        .src_has_key        (src_has_key[0]),
-        .dst_has_key        (dst_has_key[0]),
-        .src_cfg            (src_cfg),
-        .dst_cfg            (dst_cfg),
-        .src_credit         (src_credit[0]),
-        .dst_credit         (dst_credit[0]),
-        .init_done          (init_done[0]),
+        .src_valid          (west_src_valid[0]),
+        .dst_valid          (west_dst_valid[0]),
+        .src_key            (west_src_key),
+        .dst_key            (west_dst_key),
+        .src_row            (west_src_row),
+        .dst_row            (west_dst_row),
+        .src_set            (west_src_set),
+        .dst_set            (west_dst_set),
+        .src_flags          (west_src_flags),
+        .dst_flags          (west_dst_flags),
+        .src_payload        (west_src_payload),
+        .dst_payload        (west_dst_payload),
+        .src_time           (west_src_time),
+        .dst_time           (west_dst_time),
+        .src_tick           (west_src_tick),
+        .dst_tick           (west_dst_tick),
+        .src_has_key        (west_src_has_key[0]),
+        .dst_has_key        (west_dst_has_key[0]),
+        .src_cfg            (west_src_cfg),
+        .dst_cfg            (west_dst_cfg),
+        .src_credit         (shard_credit_src[0]),
+        .dst_credit         (shard_credit_dst[0]),
+        .init_done          (shard_init_done[0]),
         .alert_in_valid     (alert_in_valid[0]),
         .alert_in_data      (alert_in_data[0]),
         .alert_in_ready     (alert_in_ready[0]),
@@ -466,29 +642,29 @@ module fcor #(
     fcor_shard u_shard1 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[1]),
-        .src_valid          (src_valid[1]),
-        .dst_valid          (dst_valid[1]),
-        .src_key            (src_key),
-        .dst_key            (dst_key),
-        .src_row            (src_row),
-        .dst_row            (dst_row),
-        .src_set            (src_set),
-        .dst_set            (dst_set),
-        .src_flags          (src_flags),
-        .dst_flags          (dst_flags),
-        .src_payload        (src_payload),
-        .dst_payload        (dst_payload),
-        .src_time           (src_time),
-        .dst_time           (dst_time),
-        .src_tick           (src_tick),
-        .dst_tick           (dst_tick),
-        .src_has_key        (src_has_key[1]),
-        .dst_has_key        (dst_has_key[1]),
-        .src_cfg            (src_cfg),
-        .dst_cfg            (dst_cfg),
-        .src_credit         (src_credit[1]),
-        .dst_credit         (dst_credit[1]),
-        .init_done          (init_done[1]),
+        .src_valid          (west_src_valid[1]),
+        .dst_valid          (west_dst_valid[1]),
+        .src_key            (west_src_key),
+        .dst_key            (west_dst_key),
+        .src_row            (west_src_row),
+        .dst_row            (west_dst_row),
+        .src_set            (west_src_set),
+        .dst_set            (west_dst_set),
+        .src_flags          (west_src_flags),
+        .dst_flags          (west_dst_flags),
+        .src_payload        (west_src_payload),
+        .dst_payload        (west_dst_payload),
+        .src_time           (west_src_time),
+        .dst_time           (west_dst_time),
+        .src_tick           (west_src_tick),
+        .dst_tick           (west_dst_tick),
+        .src_has_key        (west_src_has_key[1]),
+        .dst_has_key        (west_dst_has_key[1]),
+        .src_cfg            (west_src_cfg),
+        .dst_cfg            (west_dst_cfg),
+        .src_credit         (shard_credit_src[1]),
+        .dst_credit         (shard_credit_dst[1]),
+        .init_done          (shard_init_done[1]),
         .alert_in_valid     (alert_in_valid[1]),
         .alert_in_data      (alert_in_data[1]),
         .alert_in_ready     (alert_in_ready[1]),
@@ -534,9 +710,9 @@ module fcor #(
         .dst_has_key        (dst_has_key[2]),
         .src_cfg            (src_cfg),
         .dst_cfg            (dst_cfg),
-        .src_credit         (src_credit[2]),
-        .dst_credit         (dst_credit[2]),
-        .init_done          (init_done[2]),
+        .src_credit         (shard_credit_src[2]),
+        .dst_credit         (shard_credit_dst[2]),
+        .init_done          (shard_init_done[2]),
         .alert_in_valid     (alert_in_valid[2]),
         .alert_in_data      (alert_in_data[2]),
         .alert_in_ready     (alert_in_ready[2]),
@@ -582,9 +758,9 @@ module fcor #(
         .dst_has_key        (dst_has_key[3]),
         .src_cfg            (src_cfg),
         .dst_cfg            (dst_cfg),
-        .src_credit         (src_credit[3]),
-        .dst_credit         (dst_credit[3]),
-        .init_done          (init_done[3]),
+        .src_credit         (shard_credit_src[3]),
+        .dst_credit         (shard_credit_dst[3]),
+        .init_done          (shard_init_done[3]),
         .alert_in_valid     (alert_in_valid[3]),
         .alert_in_data      (alert_in_data[3]),
         .alert_in_ready     (alert_in_ready[3]),
@@ -610,29 +786,29 @@ module fcor #(
     fcor_shard u_shard4 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[4]),
-        .src_valid          (src_valid[4]),
-        .dst_valid          (dst_valid[4]),
-        .src_key            (src_key),
-        .dst_key            (dst_key),
-        .src_row            (src_row),
-        .dst_row            (dst_row),
-        .src_set            (src_set),
-        .dst_set            (dst_set),
-        .src_flags          (src_flags),
-        .dst_flags          (dst_flags),
-        .src_payload        (src_payload),
-        .dst_payload        (dst_payload),
-        .src_time           (src_time),
-        .dst_time           (dst_time),
-        .src_tick           (src_tick),
-        .dst_tick           (dst_tick),
-        .src_has_key        (src_has_key[4]),
-        .dst_has_key        (dst_has_key[4]),
-        .src_cfg            (src_cfg),
-        .dst_cfg            (dst_cfg),
-        .src_credit         (src_credit[4]),
-        .dst_credit         (dst_credit[4]),
-        .init_done          (init_done[4]),
+        .src_valid          (east_src_valid[0]),
+        .dst_valid          (east_dst_valid[0]),
+        .src_key            (east_src_key),
+        .dst_key            (east_dst_key),
+        .src_row            (east_src_row),
+        .dst_row            (east_dst_row),
+        .src_set            (east_src_set),
+        .dst_set            (east_dst_set),
+        .src_flags          (east_src_flags),
+        .dst_flags          (east_dst_flags),
+        .src_payload        (east_src_payload),
+        .dst_payload        (east_dst_payload),
+        .src_time           (east_src_time),
+        .dst_time           (east_dst_time),
+        .src_tick           (east_src_tick),
+        .dst_tick           (east_dst_tick),
+        .src_has_key        (east_src_has_key[0]),
+        .dst_has_key        (east_dst_has_key[0]),
+        .src_cfg            (east_src_cfg),
+        .dst_cfg            (east_dst_cfg),
+        .src_credit         (shard_credit_src[4]),
+        .dst_credit         (shard_credit_dst[4]),
+        .init_done          (shard_init_done[4]),
         .alert_in_valid     (alert_in_valid[4]),
         .alert_in_data      (alert_in_data[4]),
         .alert_in_ready     (alert_in_ready[4]),
@@ -658,29 +834,29 @@ module fcor #(
     fcor_shard u_shard5 (
         .core_clk           (core_clk),
         .core_rst_n         (shard_rst_n[5]),
-        .src_valid          (src_valid[5]),
-        .dst_valid          (dst_valid[5]),
-        .src_key            (src_key),
-        .dst_key            (dst_key),
-        .src_row            (src_row),
-        .dst_row            (dst_row),
-        .src_set            (src_set),
-        .dst_set            (dst_set),
-        .src_flags          (src_flags),
-        .dst_flags          (dst_flags),
-        .src_payload        (src_payload),
-        .dst_payload        (dst_payload),
-        .src_time           (src_time),
-        .dst_time           (dst_time),
-        .src_tick           (src_tick),
-        .dst_tick           (dst_tick),
-        .src_has_key        (src_has_key[5]),
-        .dst_has_key        (dst_has_key[5]),
-        .src_cfg            (src_cfg),
-        .dst_cfg            (dst_cfg),
-        .src_credit         (src_credit[5]),
-        .dst_credit         (dst_credit[5]),
-        .init_done          (init_done[5]),
+        .src_valid          (east_src_valid[1]),
+        .dst_valid          (east_dst_valid[1]),
+        .src_key            (east_src_key),
+        .dst_key            (east_dst_key),
+        .src_row            (east_src_row),
+        .dst_row            (east_dst_row),
+        .src_set            (east_src_set),
+        .dst_set            (east_dst_set),
+        .src_flags          (east_src_flags),
+        .dst_flags          (east_dst_flags),
+        .src_payload        (east_src_payload),
+        .dst_payload        (east_dst_payload),
+        .src_time           (east_src_time),
+        .dst_time           (east_dst_time),
+        .src_tick           (east_src_tick),
+        .dst_tick           (east_dst_tick),
+        .src_has_key        (east_src_has_key[1]),
+        .dst_has_key        (east_dst_has_key[1]),
+        .src_cfg            (east_src_cfg),
+        .dst_cfg            (east_dst_cfg),
+        .src_credit         (shard_credit_src[5]),
+        .dst_credit         (shard_credit_dst[5]),
+        .init_done          (shard_init_done[5]),
         .alert_in_valid     (alert_in_valid[5]),
         .alert_in_data      (alert_in_data[5]),
         .alert_in_ready     (alert_in_ready[5]),
