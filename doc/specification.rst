@@ -130,8 +130,16 @@ one credit to each of them:
   tick-only entry in the same bus cycle.
 
 A lane buffer that is full therefore never receives an entry. The credit round trip is
-five cycles (see Derived sizes and margins), so eight credits let a lane take a key every
-cycle with three entries to spare for conflicts.
+five cycles for ``u_shard2`` and ``u_shard3`` and seven for the other shards (see Derived
+sizes and margins), so eight credits let a lane take a key every cycle with one to three
+entries to spare for conflicts.
+
+The far shards (``u_shard0``, ``u_shard1``, ``u_shard4`` and ``u_shard5``) take their
+entries through a repeater stage (``fcor_bus_stage``) half way along the channel, and
+return their credits and ``init_done`` through one more register. On the measured strip
+the end shards' pins lie about 480 um from the launch register, and the first placement
+of the top missed by 71 ps on that wire in one cycle. Each lane still receives its
+entries in order, so nothing but latency and the credit round trip changes.
 
 Epochs and the tick
 ^^^^^^^^^^^^^^^^^^^
@@ -882,8 +890,9 @@ Credit round trip and lane-buffer depth
    * - t+5
      - The credit can be spent again
 
-The round trip is five cycles, so a lane that takes one entry a cycle needs five
-credits. With eight, three more entries can wait in the buffer while the lane is held
+The round trip is five cycles for the near shards. The far shards add the repeater
+stage on the way out and the credit register on the way back, seven cycles, so a lane
+that takes one entry a cycle needs five or seven credits. With eight, three more entries can wait in the buffer while the lane is held
 by a conflict, the barrier or the lookup-queue hold before the top stops.
 
 Latency
@@ -899,8 +908,8 @@ cycle of ``alert_valid`` for the alert it raises:
      - Cycles
    * - T1 to T4
      - 4
-   * - Bus to the shard's pin register
-     - 1
+   * - Bus to the shard's pin register (2 through the repeater stage for the far shards)
+     - 1 or 2
    * - L1 to L12 (the pin register feeds L1 directly)
      - 12
    * - Alert chain hops, 0 for ``u_shard2`` and ``u_shard3``, 2 for the end shards
@@ -908,9 +917,9 @@ cycle of ``alert_valid`` for the alert it raises:
    * - Top skid buffer and output register
      - 2
    * - Total
-     - 19 to 21
+     - 19 to 22
 
-The bound is 24 cycles for every shard, which leaves three cycles of margin at the end
+The bound is 24 cycles for every shard, which leaves two cycles of margin at the end
 shards. The testbench measures 21 cycles at the worst shard (``test=latency``).
 
 Throughput

@@ -32,3 +32,11 @@ top_place_8,fcor,2,global placement,53198,8871,28.9,-993.0,-35396,,,,13.4,51,930
 top_place_8,fcor,2,detailed placement,53822,8947,29.1,-421.5,-29958,,,,13.2,70,930
 top_place_8,fcor,2,placement repair,52893,8773,28.6,-192.6,-9136,,0,,13.1,91,930
 top_place_9,fcor,2,placement repair,53123,8802,28.7,-189.0,-7736,,,,13.6,83,930
+synth_4,fcor_shard,2,synthesis,83394,12286,,-76,,,,,6.4,32,
+synth_4,fcor,2,synthesis,45607,7368,,-628,,,,,1.6,17,
+place_5,fcor_shard,2,global placement,,,71,-49.7,-942,11.4,,,,,
+place_5,fcor_shard,2,detailed placement,,,71,-137.1,-7878,-10.1,,,,,
+place_5,fcor_shard,2,placement repair,91433,,70,21.8,0,11.1,,,8.6,145,
+top_place_10,fcor,2,global placement,,,,-184.5,-26745,27.5,,,,,
+top_place_10,fcor,2,detailed placement,,,,-168.6,-32404,27.3,,,,,
+top_place_10,fcor,2,placement repair,54967,,28.6,29.3,0,26.4,,,6.8,90,773
