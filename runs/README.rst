@@ -90,3 +90,6 @@ shard). ``fcor_shard_placed.png`` shows the shard after placement repair.
 ``top_first_placement.rst`` covers the top's floorplan and placement on the shard's trial
 views, with ``fcor_placed.png`` and ``fcor_placed_center.png``. Top cell counts and
 utilization include taps, and utilization is over the center region and both channels.
+``clean_checkout_placement.rst`` records both levels placed from a clean checkout (synth_4,
+place_5 and top_place_10), where both meet the 714 ps period at placement; the pictures
+of the top are from that run.
