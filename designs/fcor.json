@@ -23,6 +23,7 @@
     "rtl/shard/fcor_sketch_row.sv",
     "rtl/shard/fcor_status.sv",
     "rtl/top/fcor.sv",
+    "rtl/top/fcor_bus_stage.sv",
     "rtl/top/fcor_alert_out.sv",
     "rtl/top/fcor_core_reset.sv",
     "rtl/top/fcor_dispatch.sv",

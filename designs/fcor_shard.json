@@ -40,6 +40,7 @@
     "top": "fcor_tb",
     "files": [
       "rtl/top/fcor.sv",
+      "rtl/top/fcor_bus_stage.sv",
       "rtl/top/fcor_alert_out.sv",
       "rtl/top/fcor_core_reset.sv",
       "rtl/top/fcor_dispatch.sv",
