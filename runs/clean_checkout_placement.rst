@@ -36,6 +36,11 @@ only and derated by 10%, so every figure is an estimate.
      - +26.4
      - 6.8%
 
+A second clean run of the same RTL (commit 7676c7b, the landing check's own steps) gave
++12.8 ps with +2.7 ps of hold for the shard and +20.0 ps with +27.0 ps of hold for the
+top. The synthesis and placement at eight threads do not repeat exactly, so the margin
+at placement is about 13 to 30 ps, not a single figure.
+
 What changed since the first placements
 -----------------------------------------
 

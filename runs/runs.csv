@@ -40,3 +40,5 @@ place_5,fcor_shard,2,placement repair,91433,,70,21.8,0,11.1,,,8.6,145,
 top_place_10,fcor,2,global placement,,,,-184.5,-26745,27.5,,,,,
 top_place_10,fcor,2,detailed placement,,,,-168.6,-32404,27.3,,,,,
 top_place_10,fcor,2,placement repair,54967,,28.6,29.3,0,26.4,,,6.8,90,773
+place_6,fcor_shard,2,placement repair,,,,12.8,0,2.7,,,,118,
+top_place_11,fcor,2,placement repair,,,,20.0,0,27.0,,,,111,
