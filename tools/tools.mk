@@ -34,6 +34,12 @@ endef
 # place and route: OpenROAD-flow-scripts with laypnr as its engine
 PNR_VARS = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr
 
+# After detailed routing the router repairs setup and hold on extracted parasitics.
+ROUTED_SETUP_MARGIN ?= 3
+ROUTED_HOLD_MARGIN ?= 5
+PNR_VARS += POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+            ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
+
 # the place and route shell for the project's own OpenROAD Tcl scripts
 PNR_SHELL = $(LAYPNR)
 
