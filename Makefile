@@ -21,7 +21,7 @@ endif
 SHARD_SYNTH := $(BUILD)/fcor_shard/$(SYNTH_VARIANT)
 TOP_SYNTH := $(BUILD)/fcor/$(SYNTH_VARIANT)
 
-.PHONY: lib synth-shard synth-top place-shard place-top early check check-withdrawn test-withdrawn check-floorplan test-floorplan test-cell-mix model bench
+.PHONY: lib synth-shard synth-top place-shard cts-shard grt-shard route-shard final-shard place-top cts-top grt-top route-top final-top early check check-withdrawn test-withdrawn check-floorplan test-floorplan test-cell-mix model bench
 
 # macro library set
 lib: $(KIT_DIR)/macros.json
@@ -50,11 +50,14 @@ ORFS = $(ORFS_COPY) -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_resu
 PLACE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
                 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 
-# Trial views of the shard for the top, from its latest placement (placed, not routed):
-# the LEF abstract, and a Liberty view of each corner (slow, fast and the typical one that
-# sign-off's power check reads), each written in a session of its own.
+# Views of the shard for the top: the LEF abstract, and a Liberty view of each corner (slow,
+# fast and the typical one that sign-off's power check reads), each written in a session of
+# its own. They come from the routed shard and its extracted parasitics once it is routed,
+# and before that from its placement, as trial views without a clock tree.
 VIEW_DIR := $(BUILD)/fcor_shard_views
-SHARD_VIEW_ODB := $(call orfs_results,fcor_shard)/3_6_place_repair_timing.odb
+SHARD_ROUTED := $(wildcard $(call orfs_results,fcor_shard)/6_final.spef)
+SHARD_VIEW_ODB := $(call orfs_results,fcor_shard)/$(if $(SHARD_ROUTED),6_final,3_6_place_repair_timing).odb
+SHARD_VIEW_SPEF := $(if $(SHARD_ROUTED),$(call orfs_results,fcor_shard)/6_final.spef)
 VIEW_MACRO_LIBS := $(KIT_DIR)/lib/fakeregfile_64x64_typical.lib $(KIT_DIR)/lib/fakeram7_64x256_typical.lib
 view_libs = $(foreach vt,$(ASAP7_VTS),$(foreach group,$(ASAP7_GROUPS),$(ASAP7_LIB)/asap7sc7p5t_$(subst _SS_,_$(1)_,$(subst %,$(vt),$(group))))) $(VIEW_MACRO_LIBS)
 VIEW_CORNER_slow := SS
@@ -75,7 +78,7 @@ $(VIEW_DIR)/fcor_shard.lef: $(SHARD_VIEW_ODB) flow/scripts/shard_views.tcl
 
 $(VIEW_DIR)/fcor_shard_%.lib: $(SHARD_VIEW_ODB) flow/scripts/shard_views.tcl flow/sdc/fcor_shard_func.sdc $(KIT_DIR)/macros.json
 	mkdir -p $(VIEW_DIR)
-	VIEW_KIND=lib VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(SHARD_VIEW_ODB) \
+	VIEW_KIND=lib VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(SHARD_VIEW_ODB) VIEW_SPEF='$(SHARD_VIEW_SPEF)' \
 	    VIEW_SDC=flow/sdc/fcor_shard_func.sdc VIEW_LIBS='$(call view_libs,$(VIEW_CORNER_$*))' FLOW_HOME=$(FLOW_HOME) \
 	    $(PNR_SHELL) -exit flow/scripts/shard_views.tcl > $(VIEW_DIR)/fcor_shard_$*.log 2>&1
 
@@ -95,6 +98,20 @@ $(BUILD)/fcor/outline.mk: flow/scripts/outline.py $(BUILD)/fcor_shard/synth/fcor
 	$(PYTHON) flow/scripts/outline.py --shard $(BUILD)/fcor_shard/synth/fcor_shard.cells.txt \
 	    --top $(BUILD)/fcor/synth/fcor.cells.txt --kit $(KIT_DIR) --out $(BUILD)/fcor/shard_outline.mk --top-out $@
 
+# clock tree, routing and the final stages of the shard
+# The clock tree starts from the repaired placement (3_6), which the flow's own stage order
+# would skip.
+SHARD_RESULTS = $(call orfs_results,fcor_shard)
+cts-shard:
+	cp -p $(SHARD_RESULTS)/3_6_place_repair_timing.odb $(SHARD_RESULTS)/3_place.odb
+	$(call ORFS,fcor_shard) cts
+grt-shard: cts-shard
+	$(call ORFS,fcor_shard) grt
+route-shard: grt-shard
+	$(call ORFS,fcor_shard) route
+final-shard: route-shard
+	$(call ORFS,fcor_shard) finish
+
 # The top places the shards from their trial views (make shard-views).
 place-top: lib $(BUILD)/fcor/outline.mk $(SHARD_VIEWS)
 	$(call ORFS_COPY,fcor) synth
@@ -102,6 +119,18 @@ place-top: lib $(BUILD)/fcor/outline.mk $(SHARD_VIEWS)
 	$(call ORFS,fcor) place_repair_timing
 	$(call stage_defs,fcor)
 	$(MAKE) top-reports
+
+# clock tree, routing and the final stages of the top
+TOP_LAYOUT_RESULTS = $(call orfs_results,fcor)
+cts-top:
+	cp -p $(TOP_LAYOUT_RESULTS)/3_6_place_repair_timing.odb $(TOP_LAYOUT_RESULTS)/3_place.odb
+	$(call ORFS,fcor) cts
+grt-top: cts-top
+	$(call ORFS,fcor) grt
+route-top: grt-top
+	$(call ORFS,fcor) route
+final-top: route-top
+	$(call ORFS,fcor) finish
 
 # placement reports of the top at SS, and its picture
 TOP_RESULTS = $(call orfs_results,fcor)
@@ -236,7 +265,150 @@ test-floorplan:
 test-cell-mix:
 	! $(PYTHON) scripts/cell_mix.py tests/cases/slvt_heavy.v
 
-check: check-withdrawn test-withdrawn test-cell-mix test-floorplan check-floorplan
+# own layout checks on each level's latest DEF, routed where there is one
+last_def = $(firstword $(wildcard $(call orfs_results,$(1))/6_final.def) $(call orfs_results,$(1))/3_6_place_repair_timing.def)
+SHARD_DEF ?= $(call last_def,fcor_shard)
+TOP_DEF ?= $(call last_def,fcor)
+CELL_LEFS := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SHARD_LEFS := $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+TOP_LEFS := $(CELL_LEFS) $(VIEW_DIR)/fcor_shard.lef
+CASE_LEFS := $(CELL_LEFS) tests/cases/stand_in_views.lef
+OWN_TESTS := $(BUILD)/own-tests
+
+.PHONY: check-utilization test-utilization check-channels test-channels check-cell-mix-layout test-cell-mix-def \
+        check-top-floorplan test-top-floorplan
+
+# utilization of each level's own placeable area
+check-utilization:
+	$(PYTHON) scripts/check_utilization.py --level shard --def $(SHARD_DEF) --lef $(SHARD_LEFS)
+	$(PYTHON) scripts/check_utilization.py --level top --def $(TOP_DEF) --lef $(TOP_LEFS)
+
+# The check must refuse a shard crowded beside its macro and a crowded center region.
+test-utilization:
+	mkdir -p $(OWN_TESTS)
+	$(PYTHON) scripts/check_utilization.py --level shard --def tests/cases/shard_crowded.def --lef $(CASE_LEFS) \
+	    > $(OWN_TESTS)/utilization_shard.log; test $$? -eq 1
+	grep "^FAIL: utilization 79.6%" $(OWN_TESTS)/utilization_shard.log
+	$(PYTHON) scripts/check_utilization.py --level top --def tests/cases/top_crowded_center.def --lef $(CASE_LEFS) \
+	    > $(OWN_TESTS)/utilization_top.log; test $$? -eq 1
+	grep "^FAIL: utilization 83.0%" $(OWN_TESTS)/utilization_top.log
+
+# channel widths of the top
+check-channels:
+	$(PYTHON) scripts/check_channels.py --def $(TOP_DEF) --lef $(TOP_LEFS)
+
+# The check must refuse a top whose south channel is 15 um wide.
+test-channels:
+	mkdir -p $(OWN_TESTS)
+	$(PYTHON) scripts/check_channels.py --def tests/cases/top_wide_channel.def --lef $(CASE_LEFS) \
+	    > $(OWN_TESTS)/channels.log; test $$? -eq 1
+	grep "^FAIL: south channel is 15.000 um wide" $(OWN_TESTS)/channels.log
+
+# SLVT share of each level's placed or routed cells
+check-cell-mix-layout:
+	$(PYTHON) scripts/cell_mix.py $(SHARD_DEF)
+	$(PYTHON) scripts/cell_mix.py $(TOP_DEF)
+
+# The cell mix must refuse a DEF above the SLVT share, with its taps, fillers and decaps left out.
+test-cell-mix-def:
+	mkdir -p $(OWN_TESTS)
+	$(PYTHON) scripts/cell_mix.py tests/cases/slvt_heavy.def > $(OWN_TESTS)/cell_mix_def.log; test $$? -eq 1
+	grep "^FAIL: SLVT is 50.0%" $(OWN_TESTS)/cell_mix_def.log
+
+# floorplan targets of the top
+check-top-floorplan:
+	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_DEF) --config flow/fcor/config.mk --lef $(TOP_LEFS) \
+	    --shard-def $(SHARD_DEF)
+
+# The check must refuse a top with u_shard4 in R0.
+test-top-floorplan:
+	mkdir -p $(OWN_TESTS)
+	$(PYTHON) scripts/check_top_floorplan.py --def tests/cases/top_unmirrored_shard.def --config tests/cases/top_cases.mk \
+	    --lef $(CASE_LEFS) > $(OWN_TESTS)/top_floorplan.log; test $$? -eq 1
+	grep "^FAIL  shard orientations" $(OWN_TESTS)/top_floorplan.log
+
+# timing across the hierarchy, at the ports and in the SRAM read cycle
+# Each reads the routed layouts (6_final.odb, .v and .spef of the flow's final stage) and
+# fails on a miss. The reports go to $(TIMING_DIR); the rebank record is kept in runs/.
+TIMING_DIR := $(BUILD)/timing
+TIMING_THREADS ?= 4
+SHARD_FINAL = $(call orfs_results,fcor_shard)/6_final
+TOP_FINAL = $(call orfs_results,fcor)/6_final
+REBANK_RECORD ?= runs/rebank_record.txt
+
+.PHONY: flat-timing port-skew rebank-record test-flat-timing test-port-skew test-rebank-record
+
+# $(call flat_timing,CORNER,LIBERTY_CORNER,SHARD_SPEF,REPORT)
+flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(call view_libs,$(2))' \
+    FLAT_SHARD_NETLIST=$(SHARD_FINAL).v FLAT_TOP_NETLIST=$(TOP_FINAL).v \
+    FLAT_SHARD_SPEF=$(3) FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_SDC=flow/sdc/fcor_func.sdc FLAT_REPORT=$(4) \
+    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/flat_timing.tcl > $(4).log 2>&1
+
+# Setup at the slow corner and hold at the fast one, each in a session of its own.
+flat-timing:
+	mkdir -p $(TIMING_DIR)
+	status=0; \
+	$(call flat_timing,slow,SS,$(SHARD_FINAL).spef,$(TIMING_DIR)/flat_slow.txt) || status=1; \
+	$(call flat_timing,fast,FF,$(SHARD_FINAL).spef,$(TIMING_DIR)/flat_fast.txt) || status=1; \
+	tail -q -n 1 $(TIMING_DIR)/flat_slow.txt.log $(TIMING_DIR)/flat_fast.txt.log; exit $$status
+
+# The check must refuse a top whose shard copies have no parasitics.
+test-flat-timing:
+	mkdir -p $(TIMING_DIR)
+	! $(call flat_timing,slow,SS,tests/cases/shard_without_nets.spef,$(TIMING_DIR)/flat_without_shard_nets.txt)
+	grep 'loaded drivers without parasitics' $(TIMING_DIR)/flat_without_shard_nets.txt.log
+
+# $(call port_skew,LEVEL,CORNER,EXTRA_LIBERTY)
+FINAL_fcor_shard = $(SHARD_FINAL)
+FINAL_fcor = $(TOP_FINAL)
+port_skew = PORT_SKEW_CORNER=$(2) PORT_SKEW_LIBS='$(call view_libs,$(VIEW_CORNER_$(2))) $(3)' \
+    PORT_SKEW_ODB=$(FINAL_$(1)).odb PORT_SKEW_SPEF=$(FINAL_$(1)).spef \
+    PORT_SKEW_SDC=flow/sdc/$(1)_func.sdc PORT_SKEW_REPORT=$(TIMING_DIR)/port_skew_$(1)_$(2).txt FLOW_HOME=$(FLOW_HOME) \
+    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/port_skew.tcl > $(TIMING_DIR)/port_skew_$(1)_$(2).log 2>&1
+
+# The top links its shard copies through their views of the same corner.
+port-skew:
+	mkdir -p $(TIMING_DIR)
+	status=0; \
+	$(call port_skew,fcor_shard,slow) || status=1; \
+	$(call port_skew,fcor_shard,fast) || status=1; \
+	$(call port_skew,fcor_shard,typical) || status=1; \
+	$(call port_skew,fcor,slow,$(VIEW_DIR)/fcor_shard_slow.lib) || status=1; \
+	$(call port_skew,fcor,fast,$(VIEW_DIR)/fcor_shard_fast.lib) || status=1; \
+	$(call port_skew,fcor,typical,$(VIEW_DIR)/fcor_shard_typical.lib) || status=1; \
+	tail -q -n 1 $(TIMING_DIR)/port_skew_fcor*.log; exit $$status
+
+# The check must refuse the routed shard with the register behind src_valid moved to the far
+# corner of the core. The moved register has no routed wire, so the run uses placement estimates.
+test-port-skew:
+	mkdir -p $(TIMING_DIR)
+	CASE_LIBS='$(call view_libs,SS)' CASE_ODB=$(SHARD_FINAL).odb CASE_SDC=flow/sdc/fcor_shard_func.sdc CASE_PORT=src_valid \
+	    CASE_OUT=$(TIMING_DIR)/misplaced_port_register.odb \
+	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit tests/cases/misplaced_port_register.tcl > $(TIMING_DIR)/misplaced_port_register.log 2>&1
+	! PORT_SKEW_CORNER=slow PORT_SKEW_LIBS='$(call view_libs,SS)' PORT_SKEW_ODB=$(TIMING_DIR)/misplaced_port_register.odb \
+	    PORT_SKEW_ESTIMATE=placement PORT_SKEW_SDC=flow/sdc/fcor_shard_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    PORT_SKEW_REPORT=$(TIMING_DIR)/port_skew_misplaced.txt \
+	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/port_skew.tcl > $(TIMING_DIR)/port_skew_misplaced.log 2>&1
+	grep '^  over_the_limit [1-9]' $(TIMING_DIR)/port_skew_misplaced.txt
+
+rebank-record:
+	mkdir -p $(TIMING_DIR) $(dir $(REBANK_RECORD))
+	REBANK_LIBS='$(call view_libs,SS)' REBANK_ODB=$(SHARD_FINAL).odb REBANK_SPEF=$(SHARD_FINAL).spef \
+	    REBANK_SDC=flow/sdc/fcor_shard_func.sdc REBANK_RECORD=$(REBANK_RECORD) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/rebank_record.tcl > $(TIMING_DIR)/rebank_record.log 2>&1 \
+	    || { tail -n 1 $(TIMING_DIR)/rebank_record.log; exit 1; }
+
+# The check must refuse the routed shard with one sketch bank taken out.
+test-rebank-record:
+	mkdir -p $(TIMING_DIR)
+	CASE_ODB=$(SHARD_FINAL).odb CASE_OUT=$(TIMING_DIR)/missing_bank.odb \
+	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit tests/cases/missing_bank.tcl > $(TIMING_DIR)/missing_bank.log 2>&1
+	! REBANK_LIBS='$(call view_libs,SS)' REBANK_ODB=$(TIMING_DIR)/missing_bank.odb REBANK_ESTIMATE=placement \
+	    REBANK_SDC=flow/sdc/fcor_shard_func.sdc REBANK_RECORD=$(TIMING_DIR)/rebank_missing_bank.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/rebank_record.tcl > $(TIMING_DIR)/rebank_missing_bank.log 2>&1
+	grep 'fakeregfile_64x64: 17 found, 18 in the specification' $(TIMING_DIR)/rebank_missing_bank.txt
+
+check: check-withdrawn test-withdrawn test-cell-mix test-floorplan check-floorplan test-utilization test-channels test-cell-mix-def test-top-floorplan
 	signoff run signoff/fcor_shard.toml --only lock,design --out $(BUILD)/signoff-check/fcor_shard
 	signoff run signoff/fcor.toml --only lock,design --out $(BUILD)/signoff-check/fcor
 

@@ -8,4 +8,5 @@ source $::env(FCOR_FUNC_SDC)
 # paths. Inside a shard scan_in reaches only the SI pins of scan flip-flops, whose SE is
 # scan_en, held at 0 by the case analysis above, so no data can take these paths in this
 # mode. Sign-off times the layout flat with that case analysis and reads fcor_func.sdc alone.
-set_false_path -to [get_pins {u_shard*/scan_in[*]}]
+# Their hold stays timed, so that the repairs also pad the shift hops.
+set_false_path -setup -to [get_pins {u_shard*/scan_in[*]}]

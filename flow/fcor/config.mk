@@ -58,3 +58,32 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# timing corners
+# Repairs after the clock tree judge setup at SS and hold at FF, each with the shard view
+# of its own corner.
+export SHARD_VIEW_DIR = $(PROJECT_DIR)/build/fcor_shard_views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SHARD_VIEW_DIR)/fcor_shard_slow.lib \
+                        $(PROJECT_DIR)/build/kit/lib/fakeregfile_64x64_typical.lib \
+                        $(PROJECT_DIR)/build/kit/lib/fakeram7_64x256_typical.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SHARD_VIEW_DIR)/fcor_shard_fast.lib \
+                        $(PROJECT_DIR)/build/kit/lib/fakeregfile_64x64_typical.lib \
+                        $(PROJECT_DIR)/build/kit/lib/fakeram7_64x256_typical.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/rc.tcl
+
+# clock tree
+# The shards' clock pins are sinks with the insertion that their views give, so the trunk
+# to each is balanced against the shard's own tree.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+                  -max_skew 25 -max_slew 45 -apply_ndr half
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FCOR_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -45,3 +45,32 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# timing corners
+# Repairs after the clock tree judge setup at SS and hold at FF. The SRAMs have a typical
+# view only; it stands in both corners with the SDC's 10% derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# wire values: the platform's, with the clock tree's wires on M5
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/rc.tcl
+
+# clock tree
+# The tree is built in LVT from large buffers on M5. Its skew limit keeps the port
+# registers within 5% of the period of their mean arrival (specification, clock tree),
+# and the slew aim keeps the clock pins under the 60 ps limit at the typical corner.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+                  -max_skew 25 -max_slew 45 -apply_ndr half -clone_clock_gates
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+# The port budgets follow the tree, so the repair after it runs in POST_CTS_TCL, after the
+# constraints are read again (FCOR_FLOW_SDC).
+export SKIP_CTS_REPAIR_TIMING = 1
+export FCOR_FLOW_SDC = $(PROJECT_DIR)/flow/sdc/fcor_shard_func.sdc
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

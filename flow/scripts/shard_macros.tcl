@@ -82,11 +82,13 @@ set bank_span [expr {ceil($bank_width / $::site - 1e-6) * $::site}]
 set free [expr {$core_right - $core_left - 2 * $edge_margin - 4 * $bank_span - $table_width}]
 set channel [snap [expr {0.3 * $free}] $::site]
 set first [snap [expr {$core_left + $edge_margin}] $::site]
+# Rows 1 and 2 stand one site apart, since banks that stand 10 nm apart break the spacing
+# of their M1 to M3 obstructions.
 set column_x [list \
     $first \
     [expr {$first + $bank_span + $channel}] \
-    [expr {$first + 2 * $bank_span + $channel}] \
-    [expr {$first + 3 * $bank_span + 2 * $channel}]]
+    [expr {$first + 2 * $bank_span + $channel + $::site}] \
+    [expr {$first + 3 * $bank_span + 2 * $channel + $::site}]]
 set column_orientation {MY R0 MY R0}
 
 # Banks of a column stand on a 28.08 um pitch (104 rows, 585 M4 tracks), centred between

@@ -33,11 +33,19 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $sdc
-read_sdc $view_sdc
-
-# parasitics from the placement
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# parasitics
+# A routed shard brings its extracted parasitics and its clock tree, so the port delays
+# count from the tree's mean arrival; a placed one is estimated with ideal clocks.
+if {$::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $view_sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $view_sdc
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set corner $::env(VIEW_CORNER)
 report_checks -path_delay min_max -format end > $view_dir/fcor_shard_$corner.checks.txt
