@@ -74,3 +74,6 @@ export SETUP_SLACK_MARGIN = 5
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# fill
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/pre_fill.tcl
