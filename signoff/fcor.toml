@@ -49,3 +49,11 @@ name = "fcor_shard"
 lef = "build/fcor_shard_views/fcor_shard.lef"
 gds = "build/fcor_shard/results/asap7/fcor_shard/base/6_final.gds"
 lib = { slow = "build/fcor_shard_views/fcor_shard_slow.lib", typical = "build/fcor_shard_views/fcor_shard_typical.lib", fast = "build/fcor_shard_views/fcor_shard_fast.lib" }
+
+# Scan flip-flops are swapped in after the floorplan and stitched after global placement,
+# so the RTL's scan ports are tied off and the layout rewires them.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow"

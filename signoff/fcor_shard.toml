@@ -38,3 +38,19 @@ name = "fakeram7_64x256"
 lef = "build/kit/lef/fakeram7_64x256.lef"
 lib = { typical = "build/kit/lib/fakeram7_64x256_typical.lib" }
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# The shard reads only the SYN and ACK bits of the TCP flags (the specification, section
+# Key table and contexts), and the other six bits of each lane are left unread.
+[[allow]]
+what = "unread_input"
+names = ["src_flags[0]", "src_flags[2]", "src_flags[3]", "src_flags[5]", "src_flags[6]", "src_flags[7]",
+         "dst_flags[0]", "dst_flags[2]", "dst_flags[3]", "dst_flags[5]", "dst_flags[6]", "dst_flags[7]"]
+reason = "the contexts read only the SYN and ACK flags"
+
+# Scan flip-flops are swapped in after the floorplan and stitched after global placement,
+# so the RTL's scan ports are tied off and the layout rewires them.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow"
