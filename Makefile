@@ -140,7 +140,7 @@ TOP_REPORTS := $(BUILD)/fcor/reports
 top-reports:
 	mkdir -p $(TOP_REPORTS)
 	for stage in 3_3_place_gp 3_5_place_dp 3_6_place_repair_timing; do \
-	    REPORT_ODB=$(TOP_RESULTS)/$$stage.odb REPORT_FILE=$(TOP_REPORTS)/$$stage.txt REPORT_SDC=flow/fcor/blocks.sdc FCOR_FUNC_SDC=flow/sdc/fcor_func.sdc \
+	    REPORT_ODB=$(TOP_RESULTS)/$$stage.odb REPORT_FILE=$(TOP_REPORTS)/$$stage.txt REPORT_SDC=flow/sdc/fcor_func.sdc \
 	        REPORT_LIBS='$(TOP_REPORT_LIBS)' FLOW_HOME=$(FLOW_HOME) \
 	        $(PNR_SHELL) -exit flow/scripts/top_place_report.tcl > $(TOP_REPORTS)/$$stage.log 2>&1 || exit 1; \
 	done
@@ -149,6 +149,17 @@ top-image:
 	IMAGE_DEF=$(TOP_RESULTS)/3_6_place_repair_timing.def IMAGE_FILE=runs/fcor_placed.png IMAGE_CENTER_FILE=runs/fcor_placed_center.png \
 	    IMAGE_LEFS='$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(VIEW_DIR)/fcor_shard.lef' \
 	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/top_layout_image.tcl > $(TOP_REPORTS)/image.log 2>&1
+
+# pictures of both routed levels, for runs/
+CELL_LEF_FILES = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+.PHONY: route-images
+route-images:
+	IMAGE_DEF=$(SHARD_RESULTS)/6_final.def IMAGE_FILE=runs/fcor_shard_routed.png \
+	    IMAGE_LEFS='$(CELL_LEF_FILES) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef' \
+	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/layout_image.tcl > $(BUILD)/fcor_shard/image_routed.log 2>&1
+	IMAGE_DEF=$(TOP_LAYOUT_RESULTS)/6_final.def IMAGE_FILE=runs/fcor_routed.png IMAGE_CENTER_FILE=runs/fcor_routed_center.png \
+	    IMAGE_LEFS='$(CELL_LEF_FILES) $(VIEW_DIR)/fcor_shard.lef' \
+	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/top_layout_image.tcl > $(BUILD)/fcor/image_routed.log 2>&1
 
 # a DEF beside each stage's database
 define stage_defs

@@ -17,13 +17,12 @@ export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/fcor_shard_views/fcor_shard_slow.l
                          $(PROJECT_DIR)/build/kit/lib/fakeregfile_64x64_typical.lib \
                          $(PROJECT_DIR)/build/kit/lib/fakeram7_64x256_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The routed shard's GDS is merged into the top's.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fcor_shard/results/asap7/fcor_shard/base/6_final.gds
 
 # constraints
-# The flow times the shards through their views and reads the functional SDC through
-# blocks.sdc; sign-off reads fcor_func.sdc alone, on the flat layout.
-export FCOR_FUNC_SDC = $(PROJECT_DIR)/flow/sdc/fcor_func.sdc
-export SDC_FILE = $(PROJECT_DIR)/flow/fcor/blocks.sdc
-export FCOR_SDC = $(SDC_FILE)
+# The flow times the shards through their views, as sign-off does.
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/fcor_func.sdc
 
 # floorplan
 # The strip comes from both levels' synthesized areas (flow/scripts/outline.py).
@@ -74,9 +73,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/rc.tcl
 
 # clock tree
 # The shards' clock pins are sinks with the insertion that their views give, so the trunk
-# to each is balanced against the shard's own tree.
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-                  -max_skew 25 -max_slew 45 -apply_ndr half
+# to each is balanced against the shard's own tree. The trunks run some 500 um along the
+# channels, so they are built from the largest buffers only, to keep the insertion (and with
+# it the 5% derate on the port paths) short.
+export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+                  -max_skew 25 -max_slew 50 -apply_ndr half
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FCOR_FLOW_SDC = $(SDC_FILE)

@@ -91,6 +91,10 @@ if {[dict size $missing]} {
 set ::clock_tree_built 1
 need_file $::env(FLAT_SDC)
 read_sdc $::env(FLAT_SDC)
+
+# The functional SDC leaves setup untimed on the scan hops into the shard pins. Flat, those
+# hops end on SI pins inside each copy, so the same exception is given through the pins.
+set_false_path -setup -through [get_pins {u_shard*/scan_in[*]}]
 set_propagated_clock [all_clocks]
 
 # slack

@@ -97,3 +97,12 @@ set_input_delay {*}$core_outside -max 72 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 72 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# scan hops between shards
+# With scan_en held at 0 a shard's scan_in reaches only the SI inputs of scan flip-flops
+# whose SE is 0, so no data takes the hops of the chains between shards in this mode (the
+# shard's equivalence proof holds scan_en at 0 and finds scan_in unread). The shards'
+# timing views cannot carry that condition, and the hop from u_shard2 to u_shard5 crosses
+# the center, so setup is not timed on them here; shift mode times it. Hold stays timed.
+set_false_path -setup -to [get_pins {u_shard*/scan_in[*]}]
+
