@@ -68,8 +68,10 @@ module fcor_ingress (
     assign ticks_available = {1'b0, tick_count} + {2'b00, expire};
     assign slot_free       = !skid_valid && init_ok;
     assign insert_tick     = !accepted && slot_free && (ticks_available != 3'd0);
-    assign insert_cfg      = !accepted && slot_free && (ticks_available == 3'd0) && cfg_pending;
-    assign insert_probe    = !accepted && slot_free && (ticks_available == 3'd0) && !cfg_pending && probe_pending;
+    // desc_ready_q is low while a configuration entry or a probe is pending, so neither needs
+    // to wait for an acceptance, and the entry's key select stays off desc_valid.
+    assign insert_cfg      = slot_free && (ticks_available == 3'd0) && cfg_pending;
+    assign insert_probe    = slot_free && (ticks_available == 3'd0) && !cfg_pending && probe_pending;
     assign push            = accepted || insert_tick || insert_cfg || insert_probe;
     assign entry_tick      = (accepted || insert_tick) && (ticks_available != 3'd0);
     assign tick_sent       = entry_tick;
@@ -142,13 +144,13 @@ module fcor_ingress (
         end
     end
 
+    // The head and the skid slot load whenever they may take an entry, valid or not, so that
+    // desc_valid steers only the valid bits and not the 300-bit load enables.
     always_ff @(posedge clk) begin
-        if (push && (!head_valid || pop)) begin
-            head <= entry_in;
-        end else if (pop && skid_valid) begin
-            head <= skid;
+        if (!head_valid || pop) begin
+            head <= skid_valid ? skid : entry_in;
         end
-        if (push && head_valid && !pop) begin
+        if (!skid_valid) begin
             skid <= entry_in;
         end
     end
@@ -167,6 +169,8 @@ module fcor_ingress (
 
     // checks
     tick_count_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tick_count_next <= 3'd3);
+    skid_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !skid_valid || head_valid);
+    no_accept_while_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accepted || (!cfg_pending && !probe_pending));
     one_tick_per_descriptor: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accepted || (ticks_available <= 3'd1));
 
 endmodule

@@ -74,6 +74,8 @@ module fcor_regs (
     logic [4:0]           cfg_strobe;
     logic [31:0]          read_value;
     logic [31:0]          accepted_count;
+    logic                 accepted_q;
+    logic                 tick_sent_q;
     logic [31:0]          epoch_count;
     logic [31:0]          alert_count;
     logic [15:0]          threshold;
@@ -255,15 +257,21 @@ module fcor_regs (
     end
 
     // counters
+    // The descriptor and tick counts step a cycle after the event, which keeps desc_valid out
+    // of their carry chains.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             accepted_count <= '0;
             epoch_count    <= '0;
             alert_count    <= '0;
             init_ok        <= 1'b0;
+            accepted_q     <= 1'b0;
+            tick_sent_q    <= 1'b0;
         end else begin
-            accepted_count <= accepted_count + 32'(accepted);
-            epoch_count    <= epoch_count + 32'(tick_sent);
+            accepted_q     <= accepted;
+            tick_sent_q    <= tick_sent;
+            accepted_count <= accepted_count + 32'(accepted_q);
+            epoch_count    <= epoch_count + 32'(tick_sent_q);
             alert_count    <= alert_count + 32'(alert_taken);
             init_ok        <= &init_done;
         end
