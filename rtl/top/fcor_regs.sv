@@ -76,6 +76,7 @@ module fcor_regs (
     logic [31:0]          accepted_count;
     logic                 accepted_q;
     logic                 tick_sent_q;
+    logic                 alert_taken_q;
     logic [31:0]          epoch_count;
     logic [31:0]          alert_count;
     logic [15:0]          threshold;
@@ -257,8 +258,8 @@ module fcor_regs (
     end
 
     // counters
-    // The descriptor and tick counts step a cycle after the event, which keeps desc_valid out
-    // of their carry chains.
+    // The counts step a cycle after the event, which keeps desc_valid and alert_ready out of
+    // their carry chains.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             accepted_count <= '0;
@@ -267,12 +268,14 @@ module fcor_regs (
             init_ok        <= 1'b0;
             accepted_q     <= 1'b0;
             tick_sent_q    <= 1'b0;
+            alert_taken_q  <= 1'b0;
         end else begin
             accepted_q     <= accepted;
             tick_sent_q    <= tick_sent;
+            alert_taken_q  <= alert_taken;
             accepted_count <= accepted_count + 32'(accepted_q);
             epoch_count    <= epoch_count + 32'(tick_sent_q);
-            alert_count    <= alert_count + 32'(alert_taken);
+            alert_count    <= alert_count + 32'(alert_taken_q);
             init_ok        <= &init_done;
         end
     end
