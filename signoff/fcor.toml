@@ -57,3 +57,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow"
+
+# Clock-domain crossings (the specification, section Registers and the clock crossing)
+# The chain ends are read only by the tester, which shifts with one clock.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_front.xfer_wdata", "u_reg_front.core_running"]
+to = ["scan_out"]
+reason = "last flip-flops of scan chains; scan_out carries nothing in the functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.xfer_write", "u_reg_front.xfer_addr", "u_reg_front.xfer_wdata", "u_regs.xfer_rdata"]
+reason = "held from before the request until after the acknowledge, and taken on the synchronized edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_front.u_reset_sync.u_stage1", "u_reg_front.u_reset_sync.u_stage2"]
+reason = "register port reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.u_stage1", "u_core_reset.u_sync.u_stage2",
+      "u_reg_front.u_core_state_sync.u_stage1", "u_reg_front.u_core_state_sync.u_stage2"]
+reason = "core reset synchronizer, and the core-in-reset flag's synchronizer in the register clock"
+
+# Each reset synchronizer has a test bypass mux, which synthesis merges into complex gates
+# (OA222); with test_mode at 0 it passes the synchronized reset alone, but the structure
+# still joins the raw reset to the registers behind it.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "raw reset through the test bypass of its synchronizer, closed while test_mode is 0"
