@@ -17,7 +17,7 @@ output_pct = [0, 10]
 
 # In shift mode every data port keeps half of the 10 ns period outside.
 [[timing.port]]
-name = ["desc_*", "alert_*", "reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*", "scan_in*", "scan_out*", "core_rst_n", "reg_rst_n"]
+name = ["desc_*", "alert_*", "reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]

@@ -99,19 +99,33 @@ dict for {inst_name pins} $macro_pins {
 # constraints as for sign-off, against the built tree
 source [file join [file dirname [info script]] flow_constraints.tcl]
 
-# Every data port keeps a buffer of its own. Setup repair may have taken out the one that
-# the floorplan put on a port, so it is put back here and kept through the repairs ahead.
+# Every data port that meets logic keeps a buffer of its own. Setup repair may have taken
+# out the one that the floorplan put on such a port, so it is put back here and kept through
+# the repairs ahead. A port that meets only buffers or the data pins of registers needs none.
+proc fcor_port_ok {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[regexp {^(BUF|HB)} [$master getName]]} {
+    return 1
+  }
+  return [expr {[$master isSequential] && [[$iterm getMTerm] getSigType] ne "CLOCK"}]
+}
+set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [$bterm getName] in {core_clk reg_clk}} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk}} {
     continue
   }
   set pins [$net getITerms]
-  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
-    set_dont_touch [get_cells [[[lindex $pins 0] getInst] getName]]
+  if {![llength $pins]} {
     continue
   }
-  if {![llength $pins]} {
+  set ok 1
+  foreach iterm $pins {
+    if {![fcor_port_ok $iterm]} {
+      set ok 0
+    }
+  }
+  if {$ok} {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
@@ -120,8 +134,9 @@ foreach bterm [$block getBTerms] {
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -buffer_name port_buf]
   }
   set_dont_touch $buffer
-  puts "post_cts: [$bterm getName] gets a port buffer"
+  incr port_buffers
 }
+puts "post_cts: $port_buffers ports get a buffer of their own"
 
 estimate_parasitics -placement
 repair_timing_helper

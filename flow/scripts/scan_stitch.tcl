@@ -360,9 +360,14 @@ for {set band 0} {$band < $chains} {incr band} {
         lappend sequence {*}[lindex $item 3]
     }
 
-    # A receiver left at the end moves to the front, where a port or a block feeds it.
+    # A receiver left at the end moves to the front of its clock's part of the chain, where
+    # a flop of its own clock, a port or a block feeds it. The front of the whole chain would
+    # put a flop of the second clock ahead of the first clock's, and the tester pulses both
+    # clocks together, so that hop would miss hold by the difference of the trees.
     for {set moved 0} {[lindex $sequence end] in $first_stages && $moved < [llength $sequence]} {incr moved} {
-        set sequence [linsert [lrange $sequence 0 end-1] 0 [lindex $sequence end]]
+        set last [lindex $sequence end]
+        set start [lsearch -exact [lmap inst $sequence {dict get $clock_of $inst}] [dict get $clock_of $last]]
+        set sequence [linsert [lrange $sequence 0 end-1] $start $last]
     }
     dict set order $chain $sequence
 }

@@ -41,10 +41,10 @@ set_output_delay {*}$core_outside -max $port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# In test mode the resets bypass their synchronizers and are driven by the tester
-# on core_clk, so they are timed as ordinary inputs.
-set_input_delay {*}$core_outside -max $port_delay [get_ports {core_rst_n reg_rst_n}]
-set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n reg_rst_n}]
+# The tester holds both resets released for the whole load and unload, or the chains would
+# clear as they shift. In test mode a reset bypasses its synchronizer and reaches reg_ack
+# through gates alone, which would otherwise show as a path from port to port.
+set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
 
 # functional ports
 set_input_delay {*}$core_outside -max $port_delay [get_ports {desc_valid desc_data[*] alert_ready}]
