@@ -102,8 +102,11 @@ $(BUILD)/fcor/outline.mk: flow/scripts/outline.py $(BUILD)/fcor_shard/synth/fcor
 # The clock tree starts from the repaired placement (3_6), which the flow's own stage order
 # would skip.
 SHARD_RESULTS = $(call orfs_results,fcor_shard)
+# The copy is made only when the repaired placement differs, so that an unchanged one does
+# not send the tree and routing round again.
+place_for_cts = cmp -s $(1)/3_6_place_repair_timing.odb $(1)/3_place.odb || cp $(1)/3_6_place_repair_timing.odb $(1)/3_place.odb
 cts-shard:
-	cp -p $(SHARD_RESULTS)/3_6_place_repair_timing.odb $(SHARD_RESULTS)/3_place.odb
+	$(call place_for_cts,$(SHARD_RESULTS))
 	$(call ORFS,fcor_shard) cts
 grt-shard: cts-shard
 	$(call ORFS,fcor_shard) grt
@@ -123,7 +126,7 @@ place-top: lib $(BUILD)/fcor/outline.mk $(SHARD_VIEWS)
 # clock tree, routing and the final stages of the top
 TOP_LAYOUT_RESULTS = $(call orfs_results,fcor)
 cts-top:
-	cp -p $(TOP_LAYOUT_RESULTS)/3_6_place_repair_timing.odb $(TOP_LAYOUT_RESULTS)/3_place.odb
+	$(call place_for_cts,$(TOP_LAYOUT_RESULTS))
 	$(call ORFS,fcor) cts
 grt-top: cts-top
 	$(call ORFS,fcor) grt
