@@ -567,6 +567,58 @@ module fcor_tb;
         return '0;
     endfunction
 
+    // The hash is linear in the key, so a key with a chosen hash is found by elimination over
+    // the current seed rows: a random key, corrected by the keys of the hash bits it misses.
+    hash_t basis_hash[56];
+    key_t  basis_key[56];
+    bit    basis_valid[56];
+
+    function automatic void build_basis();
+        foreach (basis_valid[p]) basis_valid[p] = 0;
+        for (int i = 0; i < 128; i++) begin
+            hash_t h = sb.seed[i];
+            key_t  k = key_t'(1) << i;
+            for (int p = 55; p >= 0; p--) begin
+                if (h[p]) begin
+                    if (basis_valid[p]) begin
+                        h ^= basis_hash[p];
+                        k ^= basis_key[p];
+                    end else begin
+                        basis_hash[p] = h;
+                        basis_key[p] = k;
+                        basis_valid[p] = 1;
+                        break;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    function automatic key_t key_for_hash(hash_t target);
+        key_t key = random_key();
+        hash_t miss = target ^ sb.hash(key);
+        for (int p = 55; p >= 0; p--) begin
+            if (miss[p] && basis_valid[p]) begin
+                miss ^= basis_hash[p];
+                key ^= basis_key[p];
+            end
+        end
+        if (sb.hash(key) != target) fail($sformatf("no key hashes to %h under the current seeds", target));
+        return key;
+    endfunction
+
+    // a hash of a shard, key-table set and four row indices
+    function automatic hash_t placed_hash(int shard, int set, int index[4]);
+        hash_t h;
+        int low;
+        do begin
+            low = ($urandom_range(0, 65535) & ~63) | set;
+        end while ((low * 6) >> 16 != shard);
+        h[15:0] = 16'(low);
+        for (int r = 0; r < 4; r++) h[16 + 10 * r +: 10] = 10'(index[r]);
+        return h;
+    endfunction
+
     // a random key that shares no counter with any key of the list
     function automatic key_t fresh_key(ref key_t avoid[$]);
         for (int attempt = 0; attempt < 100000; attempt++) begin
@@ -823,6 +875,45 @@ module fcor_tb;
         figure("flood_sweep_stall_cycles", sweep_total);
         $display("BENCH flood: %0d descriptors, %0d alerts", accepted_total, alerts_seen);
         if (rate < 1000) fail($sformatf("flood: %0d descriptors per 1,000 cycles, target 1,000", rate));
+        reads_during_flood();
+    endtask
+
+    // Counter reads while the word is updated in every cycle, each followed by a read of the
+    // shard's STATUS, which must answer exactly. A counter may return any value that it held
+    // within the last 16 cycles, and the lower bound also allows for the pipeline from the
+    // ingress to the write.
+    task automatic reads_during_flood();
+        key_t used[$];
+        key_t checked[$];
+        for (int s = 0; s < 6; s++) begin
+            key_t key;
+            do key = fresh_key(used); while (key_shard(key) != s);
+            used.push_back(key);
+            checked.push_back(key);
+            for (int n = 0; n < 1500; n++) begin
+                key_t src;
+                do src = random_key(); while (key_shard(src) == s);
+                push(make_desc(src, key, 8'h10, 16'd64));
+            end
+            cycles(20);
+            for (int r = 0; r < 4; r++) begin
+                int i;
+                int low;
+                logic [31:0] value;
+                i = key_index(key, r);
+                low = sb.count_lo[s][r][i] - LANE_SKEW;
+                reg_read_task(counter_addr(s, r, i), value);
+                if (int'(value) < low || int'(value) > sb.count_hi[s][r][i]) begin
+                    fail($sformatf("COUNTER[%0d][%0d] of shard %0d read during traffic: %0d, expected %0d..%0d", r, i, s,
+                                   value, low, sb.count_hi[s][r][i]));
+                end
+                expect_read(shard_addr(s, S_STATUS), 1, $sformatf("shard %0d STATUS after a counter read during traffic", s));
+            end
+            if (stim_desc.size() == 0) fail($sformatf("the flood of shard %0d ended before its reads", s));
+            stim_desc.delete();
+            stim_gap.delete();
+        end
+        check_keys_only(checked, "reads during traffic");
     endtask
 
     // ------------------------------------------------------------------
@@ -916,6 +1007,62 @@ module fcor_tb;
         end
     endfunction
 
+    // Four keys of a shard with the given bank in every row, on distinct words and in distinct
+    // key-table sets that the list does not hold yet
+    function automatic void bank_group(int shard, int bank, ref int taken[$], ref key_t avoid[$], ref key_t found[$]);
+        int banks[4] = '{bank, bank, bank, bank};
+        int any[4] = '{-1, -1, -1, -1};
+        found.delete();
+        while (found.size() < 4) begin
+            key_t key = key_where(shard, banks, any, any);
+            bit ok = 1;
+            foreach (taken[i]) if (taken[i] == key_set(key)) ok = 0;
+            foreach (found[i]) begin
+                for (int r = 0; r < 4; r++) begin
+                    if ((key_index(key, r) >> 2) == (key_index(found[i], r) >> 2)) ok = 0;
+                end
+            end
+            foreach (avoid[i]) begin
+                if (ok && shares_counter(key, avoid[i])) ok = 0;
+            end
+            if (ok) begin
+                found.push_back(key);
+                taken.push_back(key_set(key));
+            end
+        end
+    endfunction
+
+    // The posted write buffer pattern in every shard, with banks 0 and then 3 in every row, so
+    // that every bank bit of both lanes' compares meets its word in the buffer at both values.
+    // A gap of up to three cycles after Y lets the next A or B find its word still posted.
+    // With threshold 12 the lookups count every update that a row lost or took from the wrong
+    // word, since each key's estimate is its own count.
+    task automatic posted_buffer_shards(ref key_t used[$]);
+        key_t group_keys[$];
+        reg_write_task(A_THRESHOLD, 12);
+        for (int s = 0; s < 6; s++) begin
+            int taken[$];
+            for (int w = 0; w < 2; w++) begin
+                key_t group[$];
+                bank_group(s, 3 * w, taken, used, group);
+                foreach (group[i]) begin
+                    used.push_back(group[i]);
+                    group_keys.push_back(group[i]);
+                end
+                for (int n = 0; n < 128; n++) begin
+                    key_t src;
+                    int step = n % 8;
+                    if (step == 4) src = group[2];
+                    else if (step == 5) src = group[3];
+                    else src = other_shard_key(s, group_keys);
+                    push(make_desc(src, group[n % 2], 8'h10, 16'd64), (step == 6) ? $urandom_range(0, 3) : 0);
+                end
+            end
+        end
+        check_lookups("posted write buffer in every shard");
+        reg_write_task(A_THRESHOLD, 1024);
+    endtask
+
     task automatic test_dr1_dr2();
         key_t used[$];
         key_t checked[$];
@@ -990,6 +1137,7 @@ module fcor_tb;
         end
         check_keys_only(checked, "posted write buffer");
         checked.delete();
+        posted_buffer_shards(used);
 
         // a same-word flood with random source keys must not stall
         begin
@@ -1040,6 +1188,8 @@ module fcor_tb;
         int done = 0;
         key_t late[$];
         key_t near[$];
+        key_t tag_probes[$];
+        key_t tag_writers[$];
         watchdog_cycles = 120000;
         start();
         reg_write_task(A_EPOCH_LEN, 256);
@@ -1134,12 +1284,18 @@ module fcor_tb;
             late.push_back(late_key(g));
             for (int r = 0; r < 4; r++) near.push_back(near_key(late[g], r));
         end
+        tag_keys(tag_probes, tag_writers);
         for (int n = 0; n < 12; n++) begin
             foreach (late[g]) push(make_desc(late[g], random_key(), 8'h00, 16'd0));
         end
         while (stim_desc.size() > 0 || desc_valid) @(posedge core_clk);
         while (sb.in_band(cycle) || cycle > sb.next_expiry - 200) @(posedge core_clk);
+
+        // every tagged key counts once in the last short epoch, two to a descriptor
+        for (int i = 0; i < tag_probes.size() / 2; i++) push(make_desc(tag_probes[i], tag_probes[tag_probes.size() / 2 + i], 8'h00, 16'd0));
         reg_write_task(A_EPOCH_LEN, 65536);
+        while (stim_desc.size() > 0 || desc_valid) @(posedge core_clk);
+        if (cycle >= sb.next_expiry - 12) fail("the tagged keys were still counting at the expiry");
         begin
             key_t probe[$];
             int probe_stamp[20];
@@ -1156,6 +1312,7 @@ module fcor_tb;
                 probe_stamp[j] = stamp;
                 push(make_desc(probe[j], fresh_key(used), 8'h00, 16'd0));
                 if (j == 14) begin
+                    foreach (tag_writers[i]) push(make_desc(random_key(), tag_writers[i], 8'h00, 16'd0));
                     foreach (near[i]) push(make_desc(random_key(), near[i], 8'h00, 16'd0));
                 end
             end
@@ -1171,10 +1328,56 @@ module fcor_tb;
             $display("BENCH epochs: the first descriptor of the new epoch was accepted %0d cycles after the expiry", first_new);
             if (first_new != 0) fail($sformatf("the tick falls %0d cycles after the specification's expiry", first_new));
             foreach (late[g]) check_key(late[g], "halved by the sweep");
+
+            // Each tagged key now reads 0 in its own row, so its third update is its first with an
+            // estimate of 3. A word whose tag a writer's update marked current was never
+            // halved, and that key then looks up twice, which LOOKUPS shows at the end.
+            // The sources are the writers of the next shard, so no other key shares a counter.
+            reg_write_task(A_THRESHOLD, 3);
+            for (int round = 0; round < 3; round++) begin
+                foreach (tag_probes[i]) begin
+                    push(make_desc(tag_writers[(key_shard(tag_probes[i]) + 1) % 6], tag_probes[i], 8'h10, 16'd64));
+                end
+            end
         end
         foreach (pool0[i]) if (i < 4) checked.push_back(pool0[i]);
         foreach (pool1[i]) if (i < 4) checked.push_back(pool1[i]);
         check_all(checked, "epochs");
+    endtask
+
+    // Keys for the epoch tags of the words that the sweep reaches last. In each shard and row,
+    // one key per group of sixteen words in words 32 to 63 of a bank, all with the same low
+    // four word bits, counted once before the last short epoch ends; right after the expiry a
+    // writer updates the word with those low bits in words 16 to 31 of bank 0, before the sweep
+    // comes to the groups. A tagged key shares its other three rows with the shard's other
+    // tagged keys, so its estimate is its own row's count.
+    task automatic tag_keys(ref key_t tag_probes[$], ref key_t tag_writers[$]);
+        int groups[8] = '{2, 3, 6, 7, 10, 11, 14, 15};
+        build_basis();
+        for (int s = 0; s < 6; s++) begin
+            int low[4];
+            int shared[4];
+            int sets[$];
+            int index[4];
+            for (int set = 0; set < 64; set++) sets.push_back(set);
+            sets.shuffle();
+            for (int r = 0; r < 4; r++) begin
+                low[r] = $urandom_range(0, 15);
+                shared[r] = (5 << 6) | ($urandom_range(0, 15) << 2) | $urandom_range(0, 3);
+            end
+            for (int r = 0; r < 4; r++) begin
+                for (int g = 0; g < 8; g++) begin
+                    index = shared;
+                    index[r] = (groups[g] << 6) | (low[r] << 2) | $urandom_range(0, 3);
+                    for (int c = 0; c < 4; c++) begin
+                        if (sb.count_hi[s][r][(groups[g] << 6) | (low[r] << 2) | c] == 0) index[r] = (groups[g] << 6) | (low[r] << 2) | c;
+                    end
+                    tag_probes.push_back(key_for_hash(placed_hash(s, sets.pop_front(), index)));
+                end
+            end
+            for (int r = 0; r < 4; r++) index[r] = (1 << 6) | (low[r] << 2) | $urandom_range(0, 3);
+            tag_writers.push_back(key_for_hash(placed_hash(s, sets.pop_front(), index)));
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -1565,19 +1768,36 @@ module fcor_tb;
     endfunction
 
     // Both lanes of every shard look up in one cycle (threshold 2), so the lookup queues fill.
-    // Flags ACK with a payload raise no alert.
+    // In odd rounds lane 0 looks up alone, which gives lane 1 the next grant, so both lanes'
+    // queues hold entries. Lane 0 takes a new key every third round, each in a set of its own,
+    // so a queue entry read in place of another looks up the wrong key and shows in
+    // PROMOTIONS. Flags ACK with a payload raise no alert.
     task automatic lookup_pairs(ref key_t used[$], input int count);
-        key_t src[6];
+        key_t src[6][$];
         key_t dst[6];
+        build_basis();
         for (int s = 0; s < 6; s++) begin
             int taken[$];
-            src[s] = key_in_set(s, free_set(s, taken), used);
-            used.push_back(src[s]);
             dst[s] = key_in_set(s, free_set(s, taken), used);
             used.push_back(dst[s]);
+
+            // lane 0 keys in other banks than lane 1's in every row, so that no bank clash
+            // holds one lane back and both reach the queues in one cycle
+            for (int round = 0; round < (count + 5) / 6; round += 3) begin
+                int index[4];
+                key_t key;
+                for (int r = 0; r < 4; r++) begin
+                    index[r] = ((((key_index(dst[s], r) >> 8) + $urandom_range(1, 3)) % 4) << 8) | $urandom_range(0, 255);
+                end
+                key = key_for_hash(placed_hash(s, free_set(s, taken), index));
+                used.push_back(key);
+                src[s].push_back(key);
+            end
         end
         for (int n = 0; n < count; n++) begin
-            push(make_desc(src[n % 6], dst[n % 6], 8'h10, 16'd64));
+            key_t other;
+            if ((n / 6) % 2 == 1) other = other_shard_key(n % 6, used);
+            push(make_desc(src[n % 6][n / 18], ((n / 6) % 2 == 1) ? other : dst[n % 6], 8'h10, 16'd64));
         end
     endtask
 
@@ -1592,8 +1812,8 @@ module fcor_tb;
             int taken[$];
             int set1;
             int set0;
-            key_t src[4];
-            key_t dst[4];
+            key_t src[5];
+            key_t dst[5];
             for (int attempt = 0; attempt < 1000; attempt++) begin
                 bit ok;
                 set1 = $urandom_range(0, 63) & ~mask;
@@ -1617,10 +1837,21 @@ module fcor_tb;
             src[2] = key_in_set(s, set0 | mask, used); used.push_back(src[2]);
             src[3] = key_in_set(s, free_set(s, taken), used); used.push_back(src[3]);
             dst[3] = key_in_set(s, free_set(s, taken), used); used.push_back(dst[3]);
+            src[4] = key_in_set(s, free_set(s, taken), used); used.push_back(src[4]);
+            dst[4] = key_in_set(s, free_set(s, taken), used); used.push_back(dst[4]);
             for (int round = 0; round < 4; round++) begin
                 for (int k = 0; k < 3; k++) push(make_desc(src[k], dst[k], 8'h10, 16'd64));
             end
             for (int round = 0; round < 4; round++) push(make_desc(src[3], dst[3], 8'h10, 16'd64));
+
+            // One lane alone, after a gap that empties the lookup queues: its third lookup is
+            // granted right behind the promoting second, so it compares while that promotion is in L8.
+            for (int round = 0; round < 4; round++) begin
+                push(make_desc(src[4], other_shard_key(s, used), 8'h10, 16'd64), (round == 0) ? 24 : 0);
+            end
+            for (int round = 0; round < 4; round++) begin
+                push(make_desc(other_shard_key(s, used), dst[4], 8'h10, 16'd64), (round == 0) ? 24 : 0);
+            end
         end
     endtask
 
@@ -1777,6 +2008,27 @@ module fcor_tb;
             end
         end
         $display("BENCH replay: %0d descriptors, %0d counters, %0d alerts compared with the model", n_desc, n_counters, n_alerts);
+        bank_reads(n_desc);
+    endtask
+
+    // One counter at every bank and counter position of every row and shard, so that each bit
+    // of every sketch bank's read data is seen once. A word that the case updated is taken
+    // where there is one. The first epoch ends during these reads, which the reference follows.
+    task automatic bank_reads(input int n_desc);
+        int word_of[6][4][4][4];
+        foreach (word_of[s, r, b, c]) word_of[s][r][b][c] = $urandom_range(0, 63);
+        for (int i = 0; i < n_desc; i++) begin
+            for (int lane = 0; lane < 2; lane++) begin
+                hash_t h = sb.hash(replay_stimulus[i][128 * lane +: 128]);
+                for (int r = 0; r < 4; r++) begin
+                    int index = Reference::row_index(h, r);
+                    word_of[Reference::shard_of(h)][r][index >> 8][index & 3] = (index >> 2) & 63;
+                end
+            end
+        end
+        foreach (word_of[s, r, b, c]) check_counter(s, r, (b << 8) | (word_of[s][r][b][c] << 2) | c, "bank read");
+        if (sb.errors > 0) errors += sb.errors;
+        sb.errors = 0;
     endtask
 
     // ------------------------------------------------------------------
