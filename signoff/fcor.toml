@@ -1,6 +1,8 @@
 # fcor top level: sign-off configuration
 include = "signoff/fcor.limits.toml"
 design = "designs/fcor.json"
+# The timing audit of a full-size level needs more than the tools' standard time.
+patience = 3
 
 [files]
 synth = "build/fcor/synth/fcor.v"
@@ -96,3 +98,11 @@ reason = "core reset synchronizer, and the core-in-reset flag's synchronizer in 
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "raw reset through the test bypass of its synchronizer, closed while test_mode is 0"
+
+# Bits 319 to 312 of a descriptor are reserved and ignored (the interface description,
+# section Descriptor interface).
+[[allow]]
+what = "unread_input"
+names = ["desc_data[312]", "desc_data[313]", "desc_data[314]", "desc_data[315]",
+         "desc_data[316]", "desc_data[317]", "desc_data[318]", "desc_data[319]"]
+reason = "reserved descriptor bits, ignored"

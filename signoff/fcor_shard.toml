@@ -1,6 +1,8 @@
 # fcor_shard partition: sign-off configuration
 include = "signoff/fcor_shard.limits.toml"
 design = "designs/fcor_shard.json"
+# The timing audit of a full-size level needs more than the tools' standard time.
+patience = 3
 
 [files]
 synth = "build/fcor_shard/synth/fcor_shard.v"
