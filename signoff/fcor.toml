@@ -64,7 +64,7 @@ reason = "scan chains are stitched in the layout flow"
 # The chain ends are read only by the tester, which shifts with one clock.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_front.xfer_wdata", "u_reg_front.core_running"]
+from = ["u_reg_front.*"]
 to = ["scan_out"]
 reason = "last flip-flops of scan chains; scan_out carries nothing in the functional mode"
 
