@@ -93,3 +93,12 @@ utilization include taps, and utilization is over the center region and both cha
 ``clean_checkout_placement.rst`` records both levels placed from a clean checkout (synth_4,
 place_5 and top_place_10), where both meet the 714 ps period at placement; the pictures
 of the top are from that run.
+
+``first_layout_pass.rst`` records the clock trees, routing, GDS and sign-off of both
+levels (shard_route_1 to shard_route_6, top_route_1 to top_route_4), with the pictures
+``fcor_shard_routed.png``, ``fcor_routed.png`` and ``fcor_routed_center.png``. Routed
+figures are the flow's own after the routed repair, on one extraction, or the sign-off
+tool's where the line says so; utilization there is over each level's own placeable area
+(``make check-utilization``). ``rebank_record.txt`` is written by
+``flow/scripts/rebank_record.tcl`` from the routed shard (``make rebank-record``).
+

@@ -42,3 +42,14 @@ top_place_10,fcor,2,detailed placement,,,,-168.6,-32404,27.3,,,,,
 top_place_10,fcor,2,placement repair,54967,,28.6,29.3,0,26.4,,,6.8,90,773
 place_6,fcor_shard,2,placement repair,,,,12.8,0,2.7,,,,118,
 top_place_11,fcor,2,placement repair,,,,20.0,0,27.0,,,,111,
+shard_route_1,fcor_shard,2,sign-off timing,,,,-1.6,,-11.8,,12,,,
+shard_route_6,fcor_shard,2,clock tree and repair,,,72.3,,,,,,,619,
+shard_route_6,fcor_shard,2,global route and repair,,,73.0,-15.8,,-3.5,97,,,380,
+shard_route_6,fcor_shard,2,detailed route and routed repair,,,73.2,,,,,0,,175,
+shard_route_6,fcor_shard,2,final,103312,15140,68.8,-4.8,-12.9,-1.1,,0,10.1,,
+shard_route_5,fcor_shard,2,sign-off,,15165,,-16.2,-88.4,-1.2,,0,,5573,
+top_route_2,fcor,2,sign-off timing,,,,-26.5,-3639,,,,,,
+top_route_4,fcor,2,clock tree and repair,,,,,,,,,,195,
+top_route_4,fcor,2,global route and repair,,,,2.1,,-22.5,10,,,189,
+top_route_4,fcor,2,detailed route and routed repair,,,,,,,,0,,100,
+top_route_4,fcor,2,final,,10542,69.5,-3.5,-94.7,2.9,,0,10.9,,

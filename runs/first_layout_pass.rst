@@ -1,0 +1,247 @@
+First layout pass: clock trees, routing, GDS and sign-off of both levels
+========================================================================
+
+Both levels were taken from placement through the clock tree, global and detailed routing,
+the routed repair, fill and the GDS merge, and then judged by the sign-off tool. The shard
+was routed six times and the top four times in this pass; each run below changed one thing
+for a cause found in the reports. The figures of the final runs are in the tables, and
+``runs.csv`` has a line for each stage that decided something.
+
+Flow
+----
+
+Behind the tree, setup is repaired at SS and hold at FF, with the constraints read again so
+that the port budgets count from the tree's mean arrival. The SRAM clock pins are taken off
+the clock net while the tree is built, and each SRAM then gets a buffer of its own beside the
+register leaf nearest to it, on the same net and of the same cell, so that its clock arrives
+with the registers around it. After detailed routing the router repairs setup and hold on
+extracted parasitics, routing and extracting again after each round.
+
+The shard's views for the top are written from the routed shard with its extracted
+parasitics, each corner in a session of its own. The first top tree was built against trial
+views of the placed shard, whose ``core_clk`` pin carried the whole untreed clock net
+(7.8 pF). That tree had 3.0 to 4.4 ns of insertion and 10 ns edges at some registers. From
+the routed views the pin has 2.7 fF and an insertion of 320 ps at SS, and the top's tree
+came out at 0.5 to 0.85 ns.
+
+Shard
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - shard_route_1
+     - first route
+     - 12 router markers (M1 to M3 spacing between the obstructions of banks of rows 1
+       and 2, 10 nm apart); sign-off timing: setup -1.6 ps, hold -11.8 ps
+   * - shard_route_2
+     - banks of rows 1 and 2 one site apart
+     - no router markers; flow setup -8.2 ps, 93 hold misses
+   * - shard_route_3
+     - routed repair after detailed routing
+     - flow hold from -6.3 to +0.8 ps in one round
+   * - shard_route_4
+     - a buffer on every data port, kept through the repairs
+     - sign-off's electrical check passes (7 chain inputs met logic unbuffered before)
+   * - shard_route_5
+     - fillers under the half-density strips beside the macro pin edges
+     - every n-well reaches a tap (414 row pairs did not); sign-off lvs passes
+   * - shard_route_6
+     - port buffers only where a port meets logic (5 ports, not 467)
+     - final; figures below
+
+The final shard (shard_route_6, from the flow of commit df8d12f; the shard's RTL did not
+change in this pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Cells, taps and fill aside
+     - 103,312 (15,140 um2)
+     - ``make check-utilization``
+   * - Utilization of the core less macros and halos
+     - 68.8% (72.4% with the macros over the core)
+     - ``make check-utilization``
+   * - SLVT share
+     - 10.1%
+     - ``make check-cell-mix-layout``
+   * - Global route overflow
+     - 97 gcell edges (at most 2 tracks), none left after detailed routing
+     - flow log, stage 5_1
+   * - Router markers after detailed routing
+     - 0
+     - flow log, stage 5_2
+   * - Signal wire length
+     - 770,662 um
+     - flow log, stage 5_2
+   * - Clock tree, ``core_clk``
+     - 292 to 302 ps of insertion at the tree (estimate), 1,197 buffers
+     - flow log, stage 4_1
+   * - Port registers' mean insertion, spread
+     - 281.5 ps at SS (-8.4 to +13.6 ps), 172.5 ps at FF
+     - ``make port-skew``
+   * - Flow timing after the routed repair
+     - setup -4.8 ps (TNS -12.9 ps), hold -1.1 ps
+     - flow's final report
+   * - Sign-off timing
+     - setup -5.3 ps on 17 endpoints (``src_row`` into the pin registers), hold -0.1 ps on 1 endpoint at FF; electrical: ``dst_valid`` meets logic with no buffer
+     - ``signoff run ... --only parasitics,slack,electrical,clocks``
+   * - Bank read cycles at SS (rebank record)
+     - worst read data +32.2 ps, worst read address +1.2 ps, all 19 macros positive
+     - ``make rebank-record``, ``runs/rebank_record.txt``
+   * - Equivalence of the routed netlist with the RTL
+     - proved (scan_en and test_mode held at 0)
+     - ``make equiv-shard``
+
+The sign-off tool's whole run judged the shard one layout earlier (shard_route_5, which
+had 467 port buffers where the final has 5). It passed lock, placement, size, design,
+structure, grid, macros, crossings, bench, equiv, coverage, rtl, lvs, electrical,
+parasitics, corners, drc and power; it failed slack (setup -16.2 ps on 14 endpoints, all
+chain inputs of the management hop through its merge and a hold buffer; hold -1.2 ps on
+3 endpoints at FF), gatesim and the shard's own mutant draw (22 of 30, 9 of 20 in control
+logic). Its routing check was stopped by the machine's memory limit, and the timing audit
+(sdc, exceptions, constrained, clocks) had not finished after 60 minutes, both while
+other runs shared the machine; the same audit passed on the placed shard with
+``--early``. The ir check had not reported when this record was written. Excerpt::
+
+    FAIL  slack        33 of 36 items passed
+          fail setup/func/SS: -0.016233 ns, mgmt_rsp_in_data[28] to u_backend.u_mgmt_hop.rsp_out_data[28]
+          fail hold/func/FF: -0.001213 ns, src_key[92] to u_sketch.src_pin[182]
+    PASS  lvs           7 of 7 items passed
+    PASS  drc           3 of 3 items passed
+    FAIL  gatesim       0 of 16 items passed
+          fail final/test=workload: fails from seed2, ones: Assertion failed in
+          fcor_tb.dut.u_dispatch.g_two_lanes.g_shard[0].src_credit_limit
+
+The gatesim failures all come at time 0 of the all-ones and seed-2 starts, before the
+bench's first reset: the top's credit-count assertions are disabled by the synchronized
+reset, which such a start leaves released, and the random credit counts break them. The
+other starts pass through to the checks of every run.
+
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - top_route_1
+     - first route, on the routed shard's views
+     - flow setup -31 ps at the routed repair; paths from ``desc_valid`` into the ingress
+       load enables and from ``alert_ready`` into the alert counter
+   * - top_route_2
+     - the tree from BUFx8 to BUFx16f only; ``desc_valid`` out of the ingress load
+       enables and the accepted and tick counters
+     - sign-off: setup -26.5 ps on 463 endpoints (``alert_ready`` into the alert counter);
+       in shift, hold -385 ps on 53 chain hops from ``reg_clk`` to ``core_clk`` flops and
+       -1.8 ns from ``reg_rst_n`` to ``reg_ack``
+   * - top_route_3
+     - taken alerts counted a cycle late; a chain's receivers kept inside their clock's part;
+       resets held released in shift
+     - discarded: the tree was built from the unrepaired placement (a copied database
+       older than the flow's own copy), setup -46.7 ps
+   * - top_route_4
+     - the same from the repaired placement
+     - final; figures below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Die
+     - 1,037.334 x 211.380 um, six shards in a row
+     - ``make check-top-floorplan``
+   * - Utilization of the center region
+     - 69.5%
+     - ``make check-utilization``
+   * - SLVT share
+     - 10.9%
+     - ``make check-cell-mix-layout``
+   * - Channels
+     - north and south 12.000 um, gaps 2.364 to 2.412 um
+     - ``make check-channels``
+   * - Global route overflow
+     - 10 gcell edges (at most 2 tracks), none left after detailed routing
+     - flow log, stage 5_1
+   * - Router markers after detailed routing
+     - 0
+     - flow log, stage 5_2
+   * - Clock trees
+     - ``core_clk`` 439 to 770 ps at the tree (the shards' pins with their 282 ps inside),
+       ``reg_clk`` 546 ps
+     - flow log, stage 4_1
+   * - Port registers' mean insertion, spread
+     - 683 ps at SS (-8.9 to +9.8 ps), 433 ps at FF
+     - ``make port-skew``
+   * - Flow timing after the routed repair
+     - setup -3.5 ps (TNS -94.7 ps), hold +2.9 ps
+     - flow's final report
+   * - Flat timing, both levels' routed netlists with each copy's parasitics
+     - setup +1.2 ps at SS (no endpoint fails), hold -3.8 ps at FF on 3 endpoints
+       (``desc_data`` into the ingress registers)
+     - ``make flat-timing``
+   * - Sign-off
+     - see below
+     - ``signoff run signoff/fcor.toml -j 4``
+
+The sign-off tool's whole run of the top (top_route_4, with the shards as blocks through
+their routed views and GDS) passed lock, size, placement, design, equiv, grid, macros,
+rtl, coverage, bench, parasitics, electrical, corners, lvs and routing. Excerpt::
+
+    FAIL  slack        35 of 39 items passed
+          fail setup/func/SS: -0.006502 ns, desc_data[220] to u_ingress.head[133];
+               36 of 28123 endpoints miss, by 0.07016 ns in all
+          fail hold/shift/SS: -0.14596 ns, u_reg_front.xfer_req to u_regs.u_req_sync.meta/D;
+               12 of 28169 endpoints miss
+    ERROR power        power.macro_mw: fakeregfile_64x64 must be a macro of the layout,
+                       with a power above zero
+    PASS  lvs           7 of 7 items passed
+    PASS  routing       6 of 6 items passed
+
+Three of its failures were mended in the configuration after the run and checked again
+with ``--only``: the reserved descriptor bits (319 to 312) are allowed as unread inputs
+(structure passes), the chain-end entry of the crossings list takes every register-port
+flip-flop (crossings passes, 8 of 8), and the shift SDC bounds the crossings into D pins,
+which scan_en leaves dead while shifting, by one period with no hold check. The power and
+ir checks stop on the specification's power table, which gives macro power for the SRAMs
+although at the top they lie inside the shards; the flow's own grid analysis stands in
+and reads 5.7% of drop on both rails at SS, with the vectorless power of the top's own
+cells (107 mW, shards left out) fed at the M9 bump patches.
+Its gatesim, mutants, drc and timing-audit checks (sdc, exceptions, constrained, clocks)
+had not reported when this record was written.
+
+Flat timing counts the port budgets from the mean arrival of every ``core_clk`` register,
+shards included, where the top's own sign-off counts them from the top's registers alone,
+so its three port hold misses are read against a mean that lies some ps away.
+
+
+What failed or was not run
+--------------------------
+
+* Shard: setup -5.3 ps on 17 endpoints and hold -0.1 ps on one, and ``dst_valid`` without
+  a port buffer, in the final layout. The port buffers that the floorplan placed are not
+  kept from later repairs; only those put back after the tree are. No ECO stage on the
+  routed database has been written.
+* Shard: static drop 1.19% (VDD) and 1.27% (VSS) against 0.75%, at the workload's 204 mW,
+  worst at the sketch bank of row 2, column 2. The M5 and M6 straps need a denser pitch.
+* Shard: gate-level runs fail at time 0 from the all-ones and seed-2 starts, where the
+  top's credit-count assertions are live before the bench's first reset.
+* Shard: its own mutant draw catches 22 of 30 (9 of 20 in control logic).
+* Shard: the routing check and the timing audit did not complete in the whole run (memory
+  and time, with other runs on the machine).
+* Top: setup -6.5 ps on 36 ingress endpoints; power and ir stop on the power table.
+* No whole run was made with ``--record``, so ``runs/signoff.csv`` is missing.
+* Flat timing shows three port hold misses of up to 3.8 ps, read against the mean of all
+  registers; the top's own timing reads the ports against its own registers.
+
