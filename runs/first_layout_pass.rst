@@ -209,11 +209,13 @@ rtl, coverage, bench, parasitics, electrical, corners, lvs and routing. Excerpt:
     PASS  lvs           7 of 7 items passed
     PASS  routing       6 of 6 items passed
 
-Three of its failures were mended in the configuration after the run and checked again
+Two of its failures were mended in the configuration after the run and checked again
 with ``--only``: the reserved descriptor bits (319 to 312) are allowed as unread inputs
-(structure passes), the chain-end entry of the crossings list takes every register-port
-flip-flop (crossings passes, 8 of 8), and the shift SDC bounds the crossings into D pins,
-which scan_en leaves dead while shifting, by one period with no hold check. The power and
+(structure passes), and the chain-end entry of the crossings list takes every register-port
+flip-flop (crossings passes, 8 of 8). The shift-mode hold misses are the crossings from
+``reg_clk`` into ``core_clk`` D inputs, which scan_en leaves dead while shifting; an
+exception that bounded them without a hold check matched no path in the sign-off tool's
+audit of the placed top, so it was taken out again and they stay open. The power and
 ir checks stop on the specification's power table, which gives macro power for the SRAMs
 although at the top they lie inside the shards; the flow's own grid analysis stands in
 and reads 5.7% of drop on both rails at SS, with the vectorless power of the top's own

@@ -55,14 +55,3 @@ set_input_delay {*}$reg_outside -max $port_delay [get_ports {reg_req reg_write r
 set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$reg_outside -max $port_delay [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
-
-# crossings
-# While shifting, scan_en selects SI at every scan flip-flop, so no register captures its D
-# input and the functional crossings between the clocks carry nothing. Their paths into D
-# pins keep a bound of one period and lose their hold check in this mode; the chain hops
-# from one clock to the other, which end on SI pins, stay timed with their hold checks.
-set data_pins [get_pins -hierarchical */D]
-set_max_delay $period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] -through $data_pins
-set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] -through $data_pins
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk] -through $data_pins
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk] -through $data_pins
