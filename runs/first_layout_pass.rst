@@ -220,8 +220,11 @@ ir checks stop on the specification's power table, which gives macro power for t
 although at the top they lie inside the shards; the flow's own grid analysis stands in
 and reads 5.7% of drop on both rails at SS, with the vectorless power of the top's own
 cells (107 mW, shards left out) fed at the M9 bump patches.
-Its gatesim, mutants, drc and timing-audit checks (sdc, exceptions, constrained, clocks)
-had not reported when this record was written.
+Its gatesim check failed from every start at time 0, before the bench's first reset, on
+the shard management hop's assertions, for the same cause as the shard's (the assertions'
+disable reads an internal reset that a random start leaves released). Its mutants, drc
+and timing-audit checks (sdc, exceptions, constrained, clocks) had not reported when this
+record was written; the audit passed on the placed top with ``--early``.
 
 Flat timing counts the port budgets from the mean arrival of every ``core_clk`` register,
 shards included, where the top's own sign-off counts them from the top's registers alone,
@@ -242,7 +245,9 @@ What failed or was not run
 * Shard: its own mutant draw catches 22 of 30 (9 of 20 in control logic).
 * Shard: the routing check and the timing audit did not complete in the whole run (memory
   and time, with other runs on the machine).
-* Top: setup -6.5 ps on 36 ingress endpoints; power and ir stop on the power table.
+* Top: setup -6.5 ps on 36 ingress endpoints, shift hold -146 ps on the dead D-pin
+  crossings, gate-level runs stopped at time 0 by the shard's assertions, and power and
+  ir stopped on the power table.
 * No whole run was made with ``--record``, so ``runs/signoff.csv`` is missing.
 * Flat timing shows three port hold misses of up to 3.8 ps, read against the mean of all
   registers; the top's own timing reads the ports against its own registers.
