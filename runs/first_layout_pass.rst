@@ -222,9 +222,11 @@ and reads 5.7% of drop on both rails at SS, with the vectorless power of the top
 cells (107 mW, shards left out) fed at the M9 bump patches.
 Its gatesim check failed from every start at time 0, before the bench's first reset, on
 the shard management hop's assertions, for the same cause as the shard's (the assertions'
-disable reads an internal reset that a random start leaves released). Its mutants, drc
-and timing-audit checks (sdc, exceptions, constrained, clocks) had not reported when this
-record was written; the audit passed on the placed top with ``--early``.
+disable reads an internal reset that a random start leaves released). Its timing audit
+passed sdc, constrained and clocks (the port registers within their spread at every
+corner) and failed exceptions on the three D-pin crossing bounds that were then taken out;
+the audit of the placed top with ``--early`` passes all three after that. Its mutants and
+drc checks had not reported when this record was written.
 
 Flat timing counts the port budgets from the mean arrival of every ``core_clk`` register,
 shards included, where the top's own sign-off counts them from the top's registers alone,
