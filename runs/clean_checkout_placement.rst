@@ -63,7 +63,9 @@ The top moved from -192.6 ps (top_place_8) and -76.9 ps (the first clean run of 
 
 The scan hop from ``u_shard2`` to ``u_shard5`` (-77 ps) showed only because the shards'
 views cannot carry ``scan_en`` = 0; the flow's placement sets it false in
-``flow/fcor/blocks.sdc``, while sign-off times the layout flat.
+``flow/fcor/blocks.sdc``, while sign-off times the layout flat. (That last point was
+wrong: sign-off also reads the shards through their views, so the exception has since
+moved into ``fcor_func.sdc``; see ``first_layout_pass.rst``.)
 
 Not run
 -------
