@@ -134,6 +134,22 @@ module fcor_tb;
         end
     end
 
+    // The design's assertions judge state that a reset has set. Before the first core reset
+    // has acted the registers hold arbitrary values (a gate-level run starts from random
+    // values or all ones), and the reset pipeline behind the synchronizer clears on a clock
+    // edge, so the assertions are off until core_rst_n has been low at eight rising edges of
+    // core_clk in a row, and on for the rest of the run, later resets included.
+    initial begin
+        int low_edges = 0;
+        $assertoff;
+        while (low_edges < 8) begin
+            @(posedge core_clk);
+            if (core_rst_n === 1'b0) low_edges++;
+            else low_edges = 0;
+        end
+        $asserton;
+    end
+
     // reg_clk is 10 ns, asynchronous, with an odd phase
     initial begin
         #3.217ns;
