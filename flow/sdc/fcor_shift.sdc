@@ -40,6 +40,28 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max $port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
+# functional crossings
+# While shifting, scan_en selects SI at every scan flip-flop, so none of them captures its D
+# input, and the functional crossings between the clocks, which end on D pins, carry
+# nothing. They keep a bound of one period and lose their hold check in this mode. The
+# chain hops from one clock to the other end on SI pins and stay timed with their hold
+# checks; flip-flops without a scan input (the reset synchronizers) keep every check.
+proc scan_d_pins {clock} {
+    set found {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[get_property $pin lib_pin_name] ne "D"} continue
+        if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend found $pin
+    }
+    return $found
+}
+set core_scan_d [scan_d_pins core_clk]
+set reg_scan_d [scan_d_pins reg_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks reg_clk] -to $core_scan_d
+set_false_path -hold -from [get_clocks reg_clk] -to $core_scan_d
+set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to $reg_scan_d
+set_false_path -hold -from [get_clocks core_clk] -to $reg_scan_d
+
 # resets
 # The tester holds both resets released for the whole load and unload, or the chains would
 # clear as they shift. In test mode a reset bypasses its synchronizer and reaches reg_ack
