@@ -254,3 +254,40 @@ What failed or was not run
 * Flat timing shows three port hold misses of up to 3.8 ps, read against the mean of all
   registers; the top's own timing reads the ports against its own registers.
 
+
+Second round of sign-off runs
+-----------------------------
+
+The shard's whole run on shard_route_6 (commit db46d94 for the bench, the layout unchanged)
+completed every check in 80 minutes with nothing else on the machine. Routing (no router
+marker), drc, sdc, exceptions, constrained and clocks now pass, and the run wrote the
+shard's figures to ``runs/signoff.csv``. It still fails slack, gatesim, mutants, ir and
+electrical:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.005302 ns, src_row[13] to u_sketch.src_pin[16]; 17 of 41960 endpoints
+   OPEN  gatesim      14 of 16 items passed; dr4_dr6_epochs fails from seed2 on both netlists
+   OPEN  mutants      21 of 30 caught, control 9 of 20
+   OPEN  ir           drop/VDD 1.1937 %, drop/VSS 1.2726 % (at most 0.75)
+   OPEN  electrical   port_buffers: dst_valid meets logic with no buffer
+
+The gate-level runs had stopped at time 0 because the reset pipeline behind the core
+synchronizer clears on a clock edge, and a random start leaves the registers that the
+assertions read released until then. The bench now switches the assertions on once
+core_rst_n has been low at eight rising edges. The epoch test that this uncovered fails
+from the seed-2 start on the RTL as well (the first descriptor of the new epoch is accepted
+one cycle before the expiry), so its cause is in the RTL's reset coverage or in the bench,
+not in the netlists.
+
+The top's drc check, run alone on top_route_4 (77 minutes, 458 of 2288 windows), found one
+rule broken: M9.W.5, the 2 um maximum width of M9, at every bump patch, since the straps
+under the bump rows were 16 um wide. The straps are now six fingers of 1.8 um at 1 um
+spacing over the same 16 um (top_route_5). A probe with the deck's M8, V8 and M9 rules on
+the whole GDS found 164 markers on top_route_4 and none on top_route_5. On top_route_5 the
+utilization, channel, SLVT (10.8%) and floorplan scripts pass; its placement differs from
+top_route_4, and its timing has been read only by the flow's own final report (worst setup
++4.9 ps). In shift mode the crossings from reg_clk into scan flip-flops' D pins, which
+carry nothing while scan_en selects SI, are now bounded instead of checked for hold; on
+top_route_4 the worst shift hold at FF went from -146 ps to +2.9 ps in an own timing
+session with the new constraints.
