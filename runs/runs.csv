@@ -53,3 +53,4 @@ top_route_4,fcor,2,clock tree and repair,,,,,,,,,,195,
 top_route_4,fcor,2,global route and repair,,,,2.1,,-22.5,10,,,189,
 top_route_4,fcor,2,detailed route and routed repair,,,,,,,,0,,100,
 top_route_4,fcor,2,final,,10542,69.5,-3.5,-94.7,2.9,,0,10.9,,
+top_route_5,fcor,2,final,,,69.8,4.9,0.0,,16,0,10.8,,
