@@ -80,7 +80,8 @@
       "+test=dr1_dr2",
       "+test=dr4_dr6_epochs",
       "+test=dr5",
-      "+test=resets"
+      "+test=resets",
+      "+test=sweep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -64,7 +64,8 @@
       "+test=dr1_dr2",
       "+test=dr4_dr6_epochs",
       "+test=dr5",
-      "+test=resets"
+      "+test=resets",
+      "+test=sweep"
     ],
     "data": [
       "tests/cases"

@@ -1703,6 +1703,22 @@ module fcor_tb;
         lookup_pairs(used, 60);
         traffic(used, 100);
         check_all(checked, "both resets");
+
+        // More core resets after lookup traffic of random length, so that a queue pointer left
+        // standing by a reset is almost surely away from zero at one of them in every lane
+        for (int round = 0; round < 3; round++) begin
+            reg_write_task(A_THRESHOLD, 2);
+            lookup_pairs(used, 6 * $urandom_range(2, 12) + $urandom_range(0, 5));
+            traffic(used, 40);
+            cycles($urandom_range(40, 160));
+            core_reset_pulse();
+            stim_desc.delete();
+            stim_gap.delete();
+            wait_ready();
+            reg_write_task(A_THRESHOLD, 2);
+            lookup_pairs(used, 60);
+            check_lookups($sformatf("core reset %0d after lookup traffic", round + 1));
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -1789,8 +1805,11 @@ module fcor_tb;
     // so a queue entry read in place of another looks up the wrong key and shows in
     // PROMOTIONS. Flags ACK with a payload raise no alert.
     task automatic lookup_pairs(ref key_t used[$], input int count);
-        key_t src[6][$];
+        // one queue for all shards, shard s from s * per on, since the simulator
+        // mishandles an array of queues in an automatic task
+        key_t src[$];
         key_t dst[6];
+        int per = ((count + 5) / 6 + 2) / 3;
         build_basis();
         for (int s = 0; s < 6; s++) begin
             int taken[$];
@@ -1807,13 +1826,13 @@ module fcor_tb;
                 end
                 key = key_for_hash(placed_hash(s, free_set(s, taken), index));
                 used.push_back(key);
-                src[s].push_back(key);
+                src.push_back(key);
             end
         end
         for (int n = 0; n < count; n++) begin
             key_t other;
             if ((n / 6) % 2 == 1) other = other_shard_key(n % 6, used);
-            push(make_desc(src[n % 6][n / 18], ((n / 6) % 2 == 1) ? other : dst[n % 6], 8'h10, 16'd64));
+            push(make_desc(src[per * (n % 6) + n / 18], ((n / 6) % 2 == 1) ? other : dst[n % 6], 8'h10, 16'd64));
         end
     endtask
 
@@ -1934,6 +1953,189 @@ module fcor_tb;
         keytable_sets(used);
         context_spacing(used);
         check_lookups("key-table sets and context forwarding");
+    endtask
+
+    // ------------------------------------------------------------------
+    // epoch tags and the sweep in every word, forwarding from two updates back, key-table bits
+
+    localparam int HUB_WORD = 3 * 64 + 62;
+
+    // Every bit of both ways of the key-table RAM is seen at both values. In one set of each
+    // shard, twelve keys pass through each way, promoted two at a time (way 0, then way 1), and
+    // each is looked up again after its write has landed, so a bit read wrong turns that hit into
+    // a promotion. A shard's keys all come on one lane, so its lookups keep their order.
+    task automatic keytable_bits();
+        key_t keys[$];
+        int set;
+        int index[4];
+        for (int s = 0; s < 6; s++) begin
+            set = $urandom_range(0, 63);
+            for (int k = 0; k < 24; k++) begin
+                for (int r = 0; r < 4; r++) index[r] = ($urandom_range(0, HUB_WORD - 1) << 2) | 1;
+                keys.push_back(key_for_hash(placed_hash(s, set, index)));
+            end
+        end
+        for (int p = 0; p < 12; p++) begin
+            for (int step = 0; step < 3; step++) begin
+                for (int k = 0; k < 2; k++) begin
+                    for (int s = 0; s < 6; s += 2) begin
+                        push(make_desc(keys[24 * s + 2 * p + k], keys[24 * (s + 1) + 2 * p + k], 8'h10, 16'd64),
+                             (step == 2 && k == 0 && s == 0) ? 16 : 0);
+                    end
+                end
+            end
+        end
+        check_lookups("key-table bits");
+    endtask
+
+    // Every word of every row and shard has a counter at position 0 that only its own key
+    // updates. The key's other rows count at one of two shared counters in bank 3, which stay far
+    // above the threshold, so its estimate is that counter's value.
+    function automatic void halving_keys(ref key_t keys[$]);
+        int index[4];
+        for (int s = 0; s < 6; s++) begin
+            for (int r = 0; r < 4; r++) begin
+                for (int word = 0; word < 256; word++) begin
+                    for (int other = 0; other < 4; other++) index[other] = ((HUB_WORD + (word & 1)) << 2) | 1;
+                    index[r] = word << 2;
+                    keys.push_back(key_for_hash(placed_hash(s, $urandom_range(0, 63), index)));
+                end
+            end
+        end
+        keys.shuffle();
+    endfunction
+
+    // Forwarding from two updates back: a key updates a word, and two cycles later, with an idle
+    // cycle between, a second key updates another counter of it, for each pair of lanes, row and
+    // counter position 1 to 3. The second key counts alone in that row and at a shared counter
+    // elsewhere, so at threshold 2 a value taken wrong from the history shows as a lookup. The
+    // other key of each descriptor is one of two keys of the next shard, one for each lane,
+    // which count at the shared counters only and look up every time.
+    task automatic history_pairs();
+        int words[$];
+        int first[4];
+        int second[4];
+        int shared[4];
+        int word;
+        key_t x;
+        key_t y;
+        key_t other[12];
+        for (int r = 0; r < 4; r++) shared[r] = ((HUB_WORD + 1) << 2) | 1;
+        for (int s = 0; s < 6; s++) begin
+            other[2 * s] = key_for_hash(placed_hash(s, 2 * s, shared));
+            other[2 * s + 1] = key_for_hash(placed_hash(s, 2 * s + 1, shared));
+        end
+        for (int s = 0; s < 6; s++) begin
+            for (int r = 0; r < 4; r++) begin
+                words.delete();
+                for (int w = 0; w < HUB_WORD; w++) words.push_back(w);
+                words.shuffle();
+                for (int lanes = 0; lanes < 4; lanes++) begin
+                    for (int position = 1; position < 4; position++) begin
+                        word = words.pop_front();
+                        for (int row = 0; row < 4; row++) begin
+                            first[row] = (HUB_WORD << 2) | 1;
+                            second[row] = (HUB_WORD << 2) | 1;
+                        end
+                        first[r] = (word << 2) | ((position == 1) ? 2 : 1);
+                        second[r] = (word << 2) | position;
+                        x = key_for_hash(placed_hash(s, $urandom_range(0, 63), first));
+                        y = key_for_hash(placed_hash(s, $urandom_range(0, 63), second));
+                        push((lanes & 1) ? make_desc(other[2 * ((s + 1) % 6)], x, 8'h10, 16'd64)
+                                         : make_desc(x, other[2 * ((s + 1) % 6) + 1], 8'h10, 16'd64), 3);
+                        push((lanes & 2) ? make_desc(other[2 * ((s + 1) % 6)], y, 8'h10, 16'd64)
+                                         : make_desc(y, other[2 * ((s + 1) % 6) + 1], 8'h10, 16'd64), 1);
+                    end
+                end
+            end
+        end
+        check_lookups("forwarding from two updates back");
+    endtask
+
+    // One key per word of a bank, with that word's counter at position 2 (lane 0) or 3 (lane 1)
+    // in all four rows, in key-table set equal to the word
+    function automatic void race_keys(int shard, int bank, int lane, ref key_t keys[$]);
+        int index[4];
+        keys.delete();
+        for (int word = 0; word < 64; word++) begin
+            for (int r = 0; r < 4; r++) index[r] = (bank << 8) | (word << 2) | (2 + lane);
+            keys.push_back(key_for_hash(placed_hash(shard, word, index)));
+        end
+    endfunction
+
+    task automatic test_sweep();
+        key_t halving[$];
+        int lead = 2;
+        int offsets[$];
+        int pair;
+        int shard0;
+        int bank0;
+        int shard1;
+        int bank1;
+        key_t lane0[$];
+        key_t lane1[$];
+        int expiry;
+        int first;
+        watchdog_cycles = 140000;
+        start();
+        build_basis();
+        reg_write_task(A_EPOCH_LEN, 384);
+
+        // inside the first epoch
+        reg_write_task(A_THRESHOLD, 2);
+        keytable_bits();
+        reg_write_task(A_THRESHOLD, 3);
+        halving_keys(halving);
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int i = 0; i + 1 < halving.size(); i += 2) push(make_desc(halving[i], halving[i + 1], 8'h10, 16'd64));
+        end
+        while (stim_desc.size() > 0 || desc_valid) @(posedge core_clk);
+        reg_write_task(A_THRESHOLD, 2);
+        history_pairs();
+        $display("BENCH sweep: the cases inside the first epoch ended %0d cycles before its expiry", sb.next_expiry - cycle);
+        if (cycle > sb.next_expiry - 1000) fail("the cases inside the first epoch ran past it");
+
+        // Each epoch starts with a stream of one lane of a shard through the 64 words of a bank,
+        // one a cycle, and the other lane of another shard through another bank. The stream reads
+        // the bank in every row in every cycle, so the sweep there can only pass the words already
+        // updated, and every word's first update of the epoch comes before the sweep reaches it.
+        // Its second update, once the sweep is done, must give an estimate of 2 and a lookup; a word
+        // halved again by the sweep or at L3 gives 1. Every pair of shard, bank and lane runs in an
+        // odd and in an even epoch, and no other key counts at positions 2 and 3 by then.
+        // The rest of each epoch checks the words counted in the first epoch: two expiries later
+        // each reads 0, so one update gives an estimate of 1, and a word never halved gives 3.
+        for (int k = 0; k < 48; k++) begin
+            pair = (k < 24) ? k : (k - 23) % 24;
+            shard0 = pair % 6;
+            bank0 = pair / 6;
+            shard1 = (pair + 3) % 6;
+            bank1 = (bank0 + 2) % 4;
+            race_keys(shard0, bank0, 0, lane0);
+            race_keys(shard1, bank1, 1, lane1);
+            while (stim_desc.size() > 0 || desc_valid) @(posedge core_clk);
+            expiry = sb.next_expiry;
+            if (cycle > expiry - lead - 4) fail($sformatf("epoch %0d: the updates of the epoch before ran into its expiry", k + 1));
+            while (cycle < expiry - lead) @(posedge core_clk);
+            first = stamp;
+            for (int pass = 0; pass < 2; pass++) begin
+                foreach (lane0[w]) push(make_desc(lane0[w], lane1[w], 8'h10, 16'd64));
+            end
+            for (int n = 0; n < 67 && k > 0 && halving.size() >= 2; n++) begin
+                push(make_desc(halving.pop_front(), halving.pop_front(), 8'h10, 16'd64));
+            end
+            while (!accept_cycle_of.exists(first)) @(posedge core_clk);
+            offsets.push_back(accept_cycle_of[first] - expiry);
+            if (k == 0) lead += accept_cycle_of[first] - expiry;
+        end
+        $display("BENCH sweep: streams began %p cycles after their expiries", offsets);
+        foreach (offsets[i]) begin
+            if (i > 0 && (offsets[i] < 0 || offsets[i] > 2)) fail($sformatf("the stream of epoch %0d began %0d cycles after its expiry", i + 1, offsets[i]));
+        end
+        if (halving.size() > 1) fail("the halving checks did not all fit in the epochs");
+        begin
+            key_t none[$];
+            check_all(none, "sweep");
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -2062,6 +2264,7 @@ module fcor_tb;
             "resets":       test_resets();
             "backpressure": test_backpressure();
             "replay":       test_replay();
+            "sweep":        test_sweep();
             default: begin
                 fail($sformatf("unknown test %s", name));
             end
