@@ -998,6 +998,21 @@ module fcor_tb;
         return key;
     endfunction
 
+    // A key outside a shard whose row 0 counter is still zero, for a filler key counted once.
+    // Its estimate stays at 1, so it never looks up in a random set where the other lane's
+    // lookups would leave the way it evicts undecided.
+    function automatic key_t quiet_key(int shard, ref key_t avoid[$]);
+        key_t key;
+        int tries = 0;
+        do begin
+            key = other_shard_key(shard, avoid);
+            tries++;
+        end while (sb.count_hi[key_shard(key)][0][key_index(key, 0)] != 0 && tries < 1000);
+        if (tries >= 1000) fail("no filler key with an empty counter");
+        avoid.push_back(key);
+        return key;
+    endfunction
+
     // keys of one shard whose banks match a given key's in every row, on distinct words
     function automatic void same_bank_keys(key_t base, int count, ref key_t found[$]);
         hash_t h = sb.hash(base);
@@ -1314,22 +1329,52 @@ module fcor_tb;
         if (cycle >= sb.next_expiry - 12) fail("the tagged keys were still counting at the expiry");
         begin
             key_t probe[$];
+            key_t partner[20];
+            key_t writer_source[$];
+            key_t near_source[$];
+            key_t avoid[$];
             int probe_stamp[20];
             int expiry = sb.next_expiry;
             int first_new = 1000;
             stim_desc.delete();
             stim_gap.delete();
+
+            // A probe reads 1 only if it was counted after the tick, so its row 0 counter must
+            // be zero in the reference and no other key counted from the tagged keys to the
+            // reads may share a counter with it. Counters left by the cases of the first epoch
+            // can still hold 2 or more here.
+            foreach (tag_writers[i]) writer_source.push_back(random_key());
+            foreach (near[i]) near_source.push_back(random_key());
+            avoid = used;
+            foreach (tag_probes[i]) avoid.push_back(tag_probes[i]);
+            foreach (tag_writers[i]) avoid.push_back(tag_writers[i]);
+            foreach (near[i]) avoid.push_back(near[i]);
+            foreach (late[i]) avoid.push_back(late[i]);
+            foreach (writer_source[i]) avoid.push_back(writer_source[i]);
+            foreach (near_source[i]) avoid.push_back(near_source[i]);
             for (int j = 0; j < 20; j++) begin
-                probe.push_back(fresh_key(used));
-                used.push_back(probe[j]);
+                partner[j] = fresh_key(avoid);
+                avoid.push_back(partner[j]);
+            end
+            for (int j = 0; j < 20; j++) begin
+                key_t key;
+                int tries = 0;
+                do begin
+                    key = fresh_key(avoid);
+                    tries++;
+                end while (sb.count_hi[key_shard(key)][0][key_index(key, 0)] != 0 && tries < 1000);
+                if (tries >= 1000) fail("no probe key with an empty counter");
+                probe.push_back(key);
+                avoid.push_back(key);
+                used.push_back(key);
             end
             while (cycle < expiry - 12) @(posedge core_clk);
             for (int j = 0; j < 20; j++) begin
                 probe_stamp[j] = stamp;
-                push(make_desc(probe[j], fresh_key(used), 8'h00, 16'd0));
+                push(make_desc(probe[j], partner[j], 8'h00, 16'd0));
                 if (j == 14) begin
-                    foreach (tag_writers[i]) push(make_desc(random_key(), tag_writers[i], 8'h00, 16'd0));
-                    foreach (near[i]) push(make_desc(random_key(), near[i], 8'h00, 16'd0));
+                    foreach (tag_writers[i]) push(make_desc(writer_source[i], tag_writers[i], 8'h00, 16'd0));
+                    foreach (near[i]) push(make_desc(near_source[i], near[i], 8'h00, 16'd0));
                 end
             end
             while (stim_desc.size() > 0 || desc_valid) @(posedge core_clk);
@@ -1337,8 +1382,14 @@ module fcor_tb;
             foreach (probe[j]) begin
                 logic [31:0] value;
                 hash_t h = sb.hash(probe[j]);
+                int shard = Reference::shard_of(h);
+                int index = Reference::row_index(h, 0);
                 int offset = accept_cycle_of[probe_stamp[j]] - expiry;
-                reg_read_task(counter_addr(Reference::shard_of(h), 0, Reference::row_index(h, 0)), value);
+                reg_read_task(counter_addr(shard, 0, index), value);
+                if (value > 1 || value != sb.count_hi[shard][0][index]) begin
+                    fail($sformatf("probe %0d accepted %0d cycles after the expiry reads %0d, the reference %0d",
+                                   j, offset, value, sb.count_hi[shard][0][index]));
+                end
                 if (value == 1 && offset < first_new) first_new = offset;
             end
             $display("BENCH epochs: the first descriptor of the new epoch was accepted %0d cycles after the expiry", first_new);
@@ -1882,10 +1933,10 @@ module fcor_tb;
             // One lane alone, after a gap that empties the lookup queues: its third lookup is
             // granted right behind the promoting second, so it compares while that promotion is in L8.
             for (int round = 0; round < 4; round++) begin
-                push(make_desc(src[4], other_shard_key(s, used), 8'h10, 16'd64), (round == 0) ? 24 : 0);
+                push(make_desc(src[4], quiet_key(s, used), 8'h10, 16'd64), (round == 0) ? 24 : 0);
             end
             for (int round = 0; round < 4; round++) begin
-                push(make_desc(other_shard_key(s, used), dst[4], 8'h10, 16'd64), (round == 0) ? 24 : 0);
+                push(make_desc(quiet_key(s, used), dst[4], 8'h10, 16'd64), (round == 0) ? 24 : 0);
             end
         end
     endtask
@@ -1899,8 +1950,7 @@ module fcor_tb;
             key_t k = key_in_set(s, free_set(s, taken), used);
             used.push_back(k);
             for (int n = 0; n < 48; n++) begin
-                key_t other = fresh_key(used);
-                used.push_back(other);
+                key_t other = quiet_key(-1, used);
                 push((s % 2) ? make_desc(k, other, 8'h02, 16'd0) : make_desc(other, k, 8'h02, 16'd0),
                      n < 4 ? 0 : $urandom_range(0, 3));
             end
@@ -2010,7 +2060,8 @@ module fcor_tb;
     // counter position 1 to 3. The second key counts alone in that row and at a shared counter
     // elsewhere, so at threshold 2 a value taken wrong from the history shows as a lookup. The
     // other key of each descriptor is one of two keys of the next shard, one for each lane,
-    // which count at the shared counters only and look up every time.
+    // which count at the shared counters only and look up every time. Words where the key-table
+    // keys counted at position 1 are skipped, since a pair there would look up in a random set.
     task automatic history_pairs();
         int words[$];
         int first[4];
@@ -2028,7 +2079,11 @@ module fcor_tb;
         for (int s = 0; s < 6; s++) begin
             for (int r = 0; r < 4; r++) begin
                 words.delete();
-                for (int w = 0; w < HUB_WORD; w++) words.push_back(w);
+                for (int w = 0; w < HUB_WORD; w++) begin
+                    bit idle = 1;
+                    for (int c = 1; c < 4; c++) if (sb.count_hi[s][r][(w << 2) | c] != 0) idle = 0;
+                    if (idle) words.push_back(w);
+                end
                 words.shuffle();
                 for (int lanes = 0; lanes < 4; lanes++) begin
                     for (int position = 1; position < 4; position++) begin
