@@ -47,6 +47,11 @@ ORFS_COPY = $(MAKE) -f $(FLOW_HOME)/Makefile $(PNR_VARS) WORK_HOME=$(CURDIR)/$(B
        DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v \
        NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)'
 ORFS = $(ORFS_COPY) -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
+# Each level's final layout: the shard's is its ECO stage's (make eco-shard), the top's the
+# flow's own final stage.
+final_variant_fcor_shard := eco
+final_variant_fcor := base
+final_results = $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/$(final_variant_$(1))
 PLACE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
                 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 
@@ -55,9 +60,9 @@ PLACE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floo
 # its own. They come from the routed shard and its extracted parasitics once it is routed,
 # and before that from its placement, as trial views without a clock tree.
 VIEW_DIR := $(BUILD)/fcor_shard_views
-SHARD_ROUTED := $(wildcard $(call orfs_results,fcor_shard)/6_final.spef)
-SHARD_VIEW_ODB := $(call orfs_results,fcor_shard)/$(if $(SHARD_ROUTED),6_final,3_6_place_repair_timing).odb
-SHARD_VIEW_SPEF := $(if $(SHARD_ROUTED),$(call orfs_results,fcor_shard)/6_final.spef)
+SHARD_ROUTED := $(wildcard $(call final_results,fcor_shard)/6_final.spef)
+SHARD_VIEW_ODB := $(if $(SHARD_ROUTED),$(call final_results,fcor_shard)/6_final.odb,$(call orfs_results,fcor_shard)/3_6_place_repair_timing.odb)
+SHARD_VIEW_SPEF := $(if $(SHARD_ROUTED),$(call final_results,fcor_shard)/6_final.spef)
 VIEW_MACRO_LIBS := $(KIT_DIR)/lib/fakeregfile_64x64_typical.lib $(KIT_DIR)/lib/fakeram7_64x256_typical.lib
 view_libs = $(foreach vt,$(ASAP7_VTS),$(foreach group,$(ASAP7_GROUPS),$(ASAP7_LIB)/asap7sc7p5t_$(subst _SS_,_$(1)_,$(subst %,$(vt),$(group))))) $(VIEW_MACRO_LIBS)
 VIEW_CORNER_slow := SS
@@ -115,6 +120,29 @@ route-shard: grt-shard
 final-shard: route-shard
 	$(call ORFS,fcor_shard) finish
 
+# ECO on the routed shard: port buffers and the last setup and hold misses at the port
+# registers, routed again and finished as the flow variant eco.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 4.5
+ECO_TARGET ?= 3
+ECO_ROUNDS ?= 3
+SHARD_ECO_RESULTS = $(call final_results,fcor_shard)
+SHARD_ECO_LOGS = $(CURDIR)/$(BUILD)/fcor_shard/logs/asap7/fcor_shard/eco
+.PHONY: eco-shard
+eco-shard: final-shard
+	mkdir -p $(SHARD_ECO_RESULTS) $(SHARD_ECO_LOGS) $(BUILD)/fcor_shard/reports/asap7/fcor_shard/eco
+	ECO_SOURCE=$(SHARD_RESULTS) ECO_RESULTS=$(SHARD_ECO_RESULTS) \
+	    ECO_REPORTS=$(CURDIR)/$(BUILD)/fcor_shard/reports/asap7/fcor_shard/eco \
+	    ECO_SLOW_LIBS='$(call view_libs,SS)' ECO_TYPICAL_LIBS='$(call view_libs,TT)' ECO_FAST_LIBS='$(call view_libs,FF)' \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	    ECO_TARGET=$(ECO_TARGET) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SHELL=$(PNR_SHELL) ECO_THREADS=$(PNR_THREADS) \
+	    ECO_EXTRACT_SHELL='openroad -no_splash' ECO_LEFS='$(SYNTH_LEFS)' \
+	    FCOR_FLOW_SDC=$(CURDIR)/flow/sdc/fcor_shard_func.sdc PLATFORM_DIR=$(ASAP7) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+	    FILL_CELLS='FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*' \
+	    $(PNR_SHELL) -threads $(PNR_THREADS) -exit flow/scripts/shard_eco.tcl > $(SHARD_ECO_LOGS)/5_4_eco.log 2>&1
+	cp $(SHARD_RESULTS)/6_1_fill.sdc $(SHARD_RESULTS)/6_final.sdc $(SHARD_ECO_RESULTS)/
+	$(call ORFS,fcor_shard) FLOW_VARIANT=eco do-6_report do-gds
+
 # The top places the shards from their trial views (make shard-views).
 place-top: lib $(BUILD)/fcor/outline.mk $(SHARD_VIEWS)
 	$(call ORFS_COPY,fcor) synth
@@ -157,10 +185,10 @@ top-image:
 CELL_LEF_FILES = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 .PHONY: route-images
 route-images:
-	IMAGE_DEF=$(SHARD_RESULTS)/6_final.def IMAGE_FILE=runs/fcor_shard_routed.png \
+	IMAGE_DEF=$(call final_results,fcor_shard)/6_final.def IMAGE_FILE=runs/fcor_shard_routed.png \
 	    IMAGE_LEFS='$(CELL_LEF_FILES) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef' \
 	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/layout_image.tcl > $(BUILD)/fcor_shard/image_routed.log 2>&1
-	IMAGE_DEF=$(TOP_LAYOUT_RESULTS)/6_final.def IMAGE_FILE=runs/fcor_routed.png IMAGE_CENTER_FILE=runs/fcor_routed_center.png \
+	IMAGE_DEF=$(call final_results,fcor)/6_final.def IMAGE_FILE=runs/fcor_routed.png IMAGE_CENTER_FILE=runs/fcor_routed_center.png \
 	    IMAGE_LEFS='$(CELL_LEF_FILES) $(VIEW_DIR)/fcor_shard.lef' \
 	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/top_layout_image.tcl > $(BUILD)/fcor/image_routed.log 2>&1
 
@@ -175,9 +203,10 @@ define stage_defs
 endef
 
 # Verilog netlist of each level's last layout database
-LAYOUT_STAGES := 6_final 5_route 4_cts 3_6_place_repair_timing 3_place
+LAYOUT_STAGES := 5_route 4_cts 3_6_place_repair_timing 3_place
 layout_results = $(BUILD)/$(1)/results/asap7/$(1)/base
-last_layout = $(if $(filter 2,$(LANES)),$(firstword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(call layout_results,$(1))/$(stage).odb))))
+last_layout = $(if $(filter 2,$(LANES)),$(firstword $(wildcard $(call final_results,$(1))/6_final.odb) \
+    $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(call layout_results,$(1))/$(stage).odb))))
 
 define layout_netlist
 	@test -n "$(call last_layout,$(1))" || { echo "$(1) has no layout database"; exit 1; }
@@ -220,9 +249,9 @@ test-equiv: lib
 SCAN_SIM := $(BUILD)/scan
 SCAN_SIM_MODELS := $(MACRO_RTL) tb/scan/scan_kit_cells.sv
 SHARD_SCAN_NETLIST ?= $(basename $(call last_layout,fcor_shard)).v
-SHARD_SCAN_DEF ?= $(dir $(call last_layout,fcor_shard))scan_chains.def
+SHARD_SCAN_DEF ?= $(call layout_results,fcor_shard)/scan_chains.def
 TOP_SCAN_NETLIST ?= $(basename $(call last_layout,fcor)).v
-TOP_SCAN_DEF ?= $(dir $(call last_layout,fcor))scan_chains.def
+TOP_SCAN_DEF ?= $(call layout_results,fcor)/scan_chains.def
 scan_prepare = $(PYTHON) scripts/scan_shift_sim.py prepare --lib $(SYNTH_LIBS) --model $(SCAN_SIM_MODELS)
 
 .PHONY: scan-sim-shard scan-sim-top test-scan-sim
@@ -259,7 +288,7 @@ early:
 # withdrawn macro
 check-withdrawn: lib
 	$(PYTHON) scripts/check_withdrawn.py $(KIT_DIR) $(wildcard $(BUILD)/fcor_shard/synth/*.v $(BUILD)/fcor/synth/*.v) \
-	    $(wildcard $(BUILD)/fcor_shard/results/asap7/fcor_shard/base/*.def $(BUILD)/fcor/results/asap7/fcor/base/*.def)
+	    $(wildcard $(BUILD)/fcor_shard/results/asap7/fcor_shard/*/*.def $(BUILD)/fcor/results/asap7/fcor/*/*.def)
 
 # The check must refuse a netlist that still uses the withdrawn register file.
 test-withdrawn:
@@ -280,7 +309,7 @@ test-cell-mix:
 	! $(PYTHON) scripts/cell_mix.py tests/cases/slvt_heavy.v
 
 # own layout checks on each level's latest DEF, routed where there is one
-last_def = $(firstword $(wildcard $(call orfs_results,$(1))/6_final.def) $(call orfs_results,$(1))/3_6_place_repair_timing.def)
+last_def = $(firstword $(wildcard $(call final_results,$(1))/6_final.def) $(call orfs_results,$(1))/3_6_place_repair_timing.def)
 SHARD_DEF ?= $(call last_def,fcor_shard)
 TOP_DEF ?= $(call last_def,fcor)
 CELL_LEFS := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -346,8 +375,8 @@ test-top-floorplan:
 # fails on a miss. The reports go to $(TIMING_DIR); the rebank record is kept in runs/.
 TIMING_DIR := $(BUILD)/timing
 TIMING_THREADS ?= 4
-SHARD_FINAL = $(call orfs_results,fcor_shard)/6_final
-TOP_FINAL = $(call orfs_results,fcor)/6_final
+SHARD_FINAL = $(call final_results,fcor_shard)/6_final
+TOP_FINAL = $(call final_results,fcor)/6_final
 REBANK_RECORD ?= runs/rebank_record.txt
 
 .PHONY: flat-timing port-skew rebank-record test-flat-timing test-port-skew test-rebank-record

@@ -49,7 +49,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fcor_shard"
 lef = "build/fcor_shard_views/fcor_shard.lef"
-gds = "build/fcor_shard/results/asap7/fcor_shard/base/6_final.gds"
+gds = "build/fcor_shard/results/asap7/fcor_shard/eco/6_final.gds"
 lib = { slow = "build/fcor_shard_views/fcor_shard_slow.lib", typical = "build/fcor_shard_views/fcor_shard_typical.lib", fast = "build/fcor_shard_views/fcor_shard_fast.lib" }
 
 # Scan flip-flops are swapped in after the floorplan and stitched after global placement,

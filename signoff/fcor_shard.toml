@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/fcor_shard/synth/fcor_shard.v"
-def = "build/fcor_shard/results/asap7/fcor_shard/base/6_final.def"
-gds = "build/fcor_shard/results/asap7/fcor_shard/base/6_final.gds"
+def = "build/fcor_shard/results/asap7/fcor_shard/eco/6_final.def"
+gds = "build/fcor_shard/results/asap7/fcor_shard/eco/6_final.gds"
 
 [[mode]]
 name = "func"

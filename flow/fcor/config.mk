@@ -18,7 +18,7 @@ export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/fcor_shard_views/fcor_shard_slow.l
                          $(PROJECT_DIR)/build/kit/lib/fakeram7_64x256_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 # The routed shard's GDS is merged into the top's.
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fcor_shard/results/asap7/fcor_shard/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fcor_shard/results/asap7/fcor_shard/eco/6_final.gds
 
 # constraints
 # The flow times the shards through their views, as sign-off does.

@@ -1,0 +1,442 @@
+# ECO on the routed shard: port buffers, setup and hold at the port registers, routed again
+
+# extraction from a DEF
+# The place and route shell extracts cut resistance otherwise than sign-off, by up to
+# 7 ps on a single port path, so the ECO rounds extract in OpenROAD itself from a DEF of
+# the layout, with the cuts' resistances that sign-off sets (the technology LEF has none).
+if {[info exists ::env(ECO_EXTRACT_DEF)]} {
+  foreach lef $::env(ECO_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(ECO_EXTRACT_DEF)
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_EXTRACT_SPEF)
+  exit
+}
+
+# timing of one corner and mode
+# The ECO rounds call this script again in a session of its own for each corner and mode,
+# which reports endpoint slacks as sign-off reads them.
+if {[info exists ::env(ECO_CHECK_CORNER)]} {
+  foreach lib $::env(ECO_[string toupper $::env(ECO_CHECK_CORNER)]_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(ECO_CHECK_ODB)
+  read_spef $::env(ECO_CHECK_SPEF)
+  set ::clock_tree_built 1
+  source [string map [list _func.sdc _$::env(ECO_CHECK_MODE).sdc] $::env(FCOR_FLOW_SDC)]
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ECO_CHECK_SPEF)
+  set out [open $::env(ECO_CHECK_OUT) w]
+  foreach side {max min} {
+    puts $out [list worst $side [worst_slack -$side]]
+    foreach path [find_timing_paths -path_delay $side -slack_max 30 -group_path_count 100000] {
+      puts $out [list end $side [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  puts $out end
+  close $out
+  exit
+}
+
+# libraries
+define_corners slow typical fast
+foreach corner {slow typical fast} {
+  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# routed database
+read_db $::env(ECO_SOURCE)/6_final.odb
+set block [ord::get_db_block]
+
+proc extract {label} {
+  set def $::env(ECO_REPORTS)/5_4_eco_$label.def
+  set spef $::env(ECO_REPORTS)/5_4_eco_$label.spef
+  write_def $def
+  exec env ECO_EXTRACT_DEF=$def ECO_EXTRACT_SPEF=$spef {*}$::env(ECO_EXTRACT_SHELL) -threads $::env(ECO_THREADS) \
+    -exit $::env(FLOW_SCRIPTS)/shard_eco.tcl > $::env(ECO_REPORTS)/5_4_eco_${label}_extract.log 2>&1
+  file delete $def
+  read_spef $spef
+}
+extract before
+
+# constraints
+set ::clock_tree_built 1
+source $::env(FCOR_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# sign-off's view
+# The SDC takes the register nearest the mean clock arrival as the reference of the port
+# budgets. With three corners in one session it is one register for all of them, while
+# sign-off times one corner a session, and single port paths then read up to 2 ps apart.
+# Each round therefore times the layout again in one session a corner and mode, and the
+# difference at each endpoint is added to the slack of every path that ends there.
+set checks {}
+foreach mode {func shift} {
+  foreach corner {slow typical fast} {
+    if {$mode eq "func" || $corner ne "slow"} {
+      lappend checks $mode $corner
+    }
+  }
+}
+proc signoff_view {label} {
+  set odb $::env(ECO_REPORTS)/5_4_eco_$label.odb
+  write_db $odb
+  set jobs {}
+  foreach {mode corner} $::checks {
+    set out $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_$corner
+    lappend jobs "env ECO_CHECK_MODE=$mode ECO_CHECK_CORNER=$corner ECO_CHECK_ODB=$odb\
+      ECO_CHECK_SPEF=$::env(ECO_REPORTS)/5_4_eco_$label.spef ECO_CHECK_OUT=$out.txt\
+      $::env(ECO_SHELL) -threads 1 -exit $::env(FLOW_SCRIPTS)/shard_eco.tcl > $out.log 2>&1 &"
+  }
+  exec sh -c "[join $jobs \n]\nwait"
+  file delete $odb
+  array unset ::offset
+  set met 1
+  foreach {mode corner} $::checks {
+    set file [open $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_$corner.txt]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {[lindex $lines end] ne "end"} {
+      error "timing of $mode at $corner ended early"
+    }
+    foreach line $lines {
+      lassign $line kind side slack name
+      if {$kind eq "worst"} {
+        puts [format "shard_eco: %s %s %s %s %.2f" $label $mode $corner $side $slack]
+        if {($side eq "max" && $corner eq "slow" || $side eq "min" && $corner in $::hold_corners) && $slack < $::target} {
+          set met 0
+        }
+      } elseif {$kind eq "end" && $mode eq "func"} {
+        set ::signoff($corner,$side,$name) $slack
+      }
+    }
+  }
+  foreach corner {slow typical fast} {
+    foreach side {max min} {
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 30 -group_path_count 100000] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {[info exists ::signoff($corner,$side,$name)]} {
+          set ::offset($corner,$side,$name) [expr {$::signoff($corner,$side,$name) - [get_property $path slack]}]
+        }
+      }
+    }
+  }
+  array unset ::signoff
+  puts "shard_eco: $label [array size ::offset] endpoint offsets"
+  return $met
+}
+
+# Slack of a path as sign-off reads it at the path's corner.
+proc signoff_slack {path side corner} {
+  set slack [get_property $path slack]
+  set key $corner,$side,[get_full_name [get_property $path endpoint]]
+  if {[info exists ::offset($key)]} {
+    set slack [expr {$slack + $::offset($key)}]
+  }
+  return $slack
+}
+
+# Slack of the worst path to or through a pin at one corner; a pin without a
+# constrained path reads as far beyond any margin. The few worst are read, since the
+# offsets can reorder them.
+proc path_slack {side corner args} {
+  set worst 1e6
+  foreach path [find_timing_paths {*}$args -path_delay $side -scenes $corner -group_path_count 4] {
+    set worst [expr {min($worst, [signoff_slack $path $side $corner])}]
+  }
+  return $worst
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set target $::env(ECO_TARGET)
+set hold_corners {fast typical}
+proc hold_slack {args} {
+  set worst 1e6
+  foreach corner $::hold_corners {
+    set worst [expr {min($worst, [path_slack min $corner {*}$args])}]
+  }
+  return $worst
+}
+
+# Endpoints under a margin at a corner, with their sign-off slack.
+proc failing {side corner margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max [expr {$margin + 5}] \
+                  -group_path_count 100000] {
+    set slack [signoff_slack $path $side $corner]
+    set name [get_full_name [get_property $path endpoint]]
+    if {$slack < $margin && (![dict exists $found $name] || $slack < [dict get $found $name])} {
+      dict set found $name $slack
+    }
+  }
+  return $found
+}
+
+proc worst {side corner} {
+  set worst [worst_slack -$side -corner $corner]
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max [expr {$worst + 10}] \
+                  -group_path_count 1000] {
+    set worst [expr {min($worst, [signoff_slack $path $side $corner])}]
+  }
+  return $worst
+}
+
+proc corner_slacks {label} {
+  set met 1
+  foreach corner {slow typical fast} {
+    set setup [worst max $corner]
+    set hold [worst min $corner]
+    puts [format "shard_eco: %s %s setup %.2f hold %.2f" $label $corner $setup $hold]
+    if {($corner eq "slow" && $setup < $::target) || ($corner in $::hold_corners && $hold < $::target)} {
+      set met 0
+    }
+  }
+  return $met
+}
+
+# Other threshold voltages and, for buffers, other sizes and the delay cells.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+proc variants {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> family vt]} {
+    return {}
+  }
+  set families [list $family]
+  if {$family in $::buffer_sizes} {
+    set families $::buffer_sizes
+  }
+  set found {}
+  foreach name $families {
+    foreach other {R L SL} {
+      set candidate ${name}_ASAP7_75t_$other
+      if {$candidate ne $master && [get_lib_cells -quiet $candidate] ne ""} {
+        lappend found $candidate
+      }
+    }
+  }
+  return $found
+}
+
+# Trial of every variant of one cell: a change stands where it gains more than 0.1 ps on
+# the slack in question and keeps the other check's floor. The swaps keep the extracted
+# wires, so each trial is judged on the extraction.
+proc try_variants {inst gain keep floor} {
+  set name [$inst getName]
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_slack [{*}$gain]
+  foreach candidate [variants $original] {
+    replace_cell $name $candidate
+    set slack [{*}$gain]
+    if {$slack > $best_slack + 0.1 && [{*}$keep] >= $floor} {
+      set best $candidate
+      set best_slack $slack
+    }
+  }
+  replace_cell $name $best
+  return [expr {$best ne $original}]
+}
+
+proc editable {pin} {
+  if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+    return ""
+  }
+  set inst [$::block findInst [get_full_name [$pin instance]]]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+    return ""
+  }
+  return $inst
+}
+
+set met [signoff_view before]
+corner_slacks before
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# port buffers
+# A data port that meets anything but a buffer or an inverter gets a buffer of its own,
+# kept through the repairs below. Setup repair after the clock tree can take out a port's
+# plain input buffer (dst_valid lost its buffer so), so every port is checked again here.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] \
+                  -buffer_name port_buf -net_name port_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+                  -buffer_name port_buf -net_name port_net]
+  }
+  set_dont_touch $buffer
+  puts "shard_eco: [$bterm getName] gets [get_full_name $buffer]"
+  incr port_buffers
+}
+puts "shard_eco: $port_buffers ports get a buffer of their own"
+
+# rounds of edits, routing and extraction
+set rounds $::env(ECO_ROUNDS)
+for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
+  set port_buffers 0
+  global_route -start_incremental
+
+  # setup
+  # Each cell on a late path, hold buffers and the port's input buffer included, is tried
+  # in the other threshold voltages and buffer sizes. Hold through the cell may fall to the
+  # hold margin, since most late port paths have 10 to 20 ps of hold to spare at FF.
+  set setup_changes 0
+  set ends [failing max slow $setup_margin]
+  puts "shard_eco: round $round, [dict size $ends] endpoints under the setup margin of $setup_margin"
+  dict for {name slack} $ends {
+    set end [get_pins $name]
+    set path [lindex [find_timing_paths -to $end -path_delay max -scenes slow -group_path_count 1] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[path_slack max slow -to $end] >= $setup_margin} {
+        break
+      }
+      set inst [editable $pin]
+      if {$inst eq ""} {
+        continue
+      }
+      set floor [expr {min($hold_margin, [hold_slack -through $pin])}]
+      incr setup_changes [try_variants $inst [list path_slack max slow -to $end] [list hold_slack -through $pin] $floor]
+    }
+  }
+  puts "shard_eco: round $round, $setup_changes cells changed for setup"
+
+  # hold
+  # Cells on an early path are tried from the register back, slower threshold voltages and
+  # smaller buffers and delay cells first in effect, as long as the slow corner keeps the
+  # setup margin through them.
+  set hold_changes 0
+  set ends {}
+  foreach corner $hold_corners {
+    dict for {name slack} [failing min $corner $hold_margin] {
+      dict set ends $name 1
+    }
+  }
+  puts "shard_eco: round $round, [dict size $ends] endpoints under the hold margin of $hold_margin"
+  foreach name [dict keys $ends] {
+    set end [get_pins $name]
+    set paths {}
+    foreach corner $hold_corners {
+      lappend paths {*}[find_timing_paths -to $end -path_delay min -scenes $corner -group_path_count 1]
+    }
+    foreach path $paths {
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[hold_slack -to $end] >= $hold_margin} {
+          break
+        }
+        set inst [editable $pin]
+        if {$inst eq ""} {
+          continue
+        }
+        set floor [expr {min($setup_margin, [path_slack max slow -through $pin])}]
+        incr hold_changes [try_variants $inst [list hold_slack -to $end] [list path_slack max slow -through $pin] $floor]
+      }
+    }
+  }
+  puts "shard_eco: round $round, $hold_changes cells changed for hold"
+  corner_slacks "round $round edited"
+
+  # placement of the new and changed cells
+  # Only cells that are new or changed may move: the rest are locked for the legalizer and
+  # placed again afterwards.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "shard_eco: round $round, [llength $changed] cells new or changed"
+  if {![llength $changed]} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # wires of the changed nets
+  set touched_nets {}
+  foreach inst $changed {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "shard_eco: round $round, [dict size $touched_nets] nets routed again"
+  global_route -end_incremental
+
+  # detailed routing
+  # The router can stop with DRT-1231 (a pin without an access point) on nets beside the
+  # edits; their wires are destroyed as well and the route is run again.
+  set drc_report $::env(ECO_REPORTS)/5_route_drc.rpt
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    if {![regexp {DRT-1231} $message]} {
+      error $message
+    }
+    puts "shard_eco: $message"
+    foreach name [regexp -all -inline {[^\s,]+} [lindex [split $message :] end]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
+
+  # timing on the new wires
+  extract round$round
+  set met [signoff_view round$round]
+  corner_slacks "round $round routed"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
