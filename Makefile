@@ -47,10 +47,9 @@ ORFS_COPY = $(MAKE) -f $(FLOW_HOME)/Makefile $(PNR_VARS) WORK_HOME=$(CURDIR)/$(B
        DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v \
        NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)'
 ORFS = $(ORFS_COPY) -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
-# Each level's final layout: the shard's is its ECO stage's (make eco-shard), the top's the
-# flow's own final stage.
+# Each level's final layout is its ECO stage's (make eco-shard, eco-top).
 final_variant_fcor_shard := eco
-final_variant_fcor := base
+final_variant_fcor := eco
 final_results = $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/$(final_variant_$(1))
 PLACE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
                 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
@@ -120,28 +119,33 @@ route-shard: grt-shard
 final-shard: route-shard
 	$(call ORFS,fcor_shard) finish
 
-# ECO on the routed shard: port buffers and the last setup and hold misses at the port
-# registers, routed again and finished as the flow variant eco.
+# ECO on each routed level: the last setup and hold misses at the port registers (and, in the
+# shard, port buffers), routed again and finished as the flow variant eco.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 4.5
 ECO_TARGET ?= 3
 ECO_ROUNDS ?= 3
-SHARD_ECO_RESULTS = $(call final_results,fcor_shard)
-SHARD_ECO_LOGS = $(CURDIR)/$(BUILD)/fcor_shard/logs/asap7/fcor_shard/eco
-.PHONY: eco-shard
-eco-shard: final-shard
-	mkdir -p $(SHARD_ECO_RESULTS) $(SHARD_ECO_LOGS) $(BUILD)/fcor_shard/reports/asap7/fcor_shard/eco
-	ECO_SOURCE=$(SHARD_RESULTS) ECO_RESULTS=$(SHARD_ECO_RESULTS) \
-	    ECO_REPORTS=$(CURDIR)/$(BUILD)/fcor_shard/reports/asap7/fcor_shard/eco \
-	    ECO_SLOW_LIBS='$(call view_libs,SS)' ECO_TYPICAL_LIBS='$(call view_libs,TT)' ECO_FAST_LIBS='$(call view_libs,FF)' \
+
+# $(call eco_stage,LEVEL,PORT_BUFFERS,EXTRA_LEFS,SLOW_LIB,TYPICAL_LIB,FAST_LIB)
+define eco_stage
+	mkdir -p $(call final_results,$(1)) $(CURDIR)/$(BUILD)/$(1)/logs/asap7/$(1)/eco $(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/eco
+	ECO_SOURCE=$(call orfs_results,$(1)) ECO_RESULTS=$(call final_results,$(1)) \
+	    ECO_REPORTS=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/eco ECO_PORT_BUFFERS=$(2) \
+	    ECO_SLOW_LIBS='$(call view_libs,SS) $(4)' ECO_TYPICAL_LIBS='$(call view_libs,TT) $(5)' \
+	    ECO_FAST_LIBS='$(call view_libs,FF) $(6)' \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	    ECO_TARGET=$(ECO_TARGET) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SHELL=$(PNR_SHELL) ECO_THREADS=$(PNR_THREADS) \
-	    ECO_EXTRACT_SHELL='openroad -no_splash' ECO_LEFS='$(SYNTH_LEFS)' \
-	    FCOR_FLOW_SDC=$(CURDIR)/flow/sdc/fcor_shard_func.sdc PLATFORM_DIR=$(ASAP7) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+	    ECO_EXTRACT_SHELL='openroad -no_splash' ECO_LEFS='$(SYNTH_LEFS) $(3)' \
+	    FCOR_FLOW_SDC=$(CURDIR)/flow/sdc/$(1)_func.sdc PLATFORM_DIR=$(ASAP7) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
 	    FILL_CELLS='FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*' \
-	    $(PNR_SHELL) -threads $(PNR_THREADS) -exit flow/scripts/shard_eco.tcl > $(SHARD_ECO_LOGS)/5_4_eco.log 2>&1
-	cp $(SHARD_RESULTS)/6_1_fill.sdc $(SHARD_RESULTS)/6_final.sdc $(SHARD_ECO_RESULTS)/
-	$(call ORFS,fcor_shard) FLOW_VARIANT=eco do-6_report do-gds
+	    $(PNR_SHELL) -threads $(PNR_THREADS) -exit flow/scripts/eco.tcl > $(CURDIR)/$(BUILD)/$(1)/logs/asap7/$(1)/eco/5_4_eco.log 2>&1
+	cp $(call orfs_results,$(1))/6_1_fill.sdc $(call orfs_results,$(1))/6_final.sdc $(call final_results,$(1))/
+	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+endef
+
+.PHONY: eco-shard eco-top
+eco-shard: final-shard
+	$(call eco_stage,fcor_shard,1)
 
 # The top places the shards from their trial views (make shard-views).
 place-top: lib $(BUILD)/fcor/outline.mk $(SHARD_VIEWS)
@@ -162,6 +166,8 @@ route-top: grt-top
 	$(call ORFS,fcor) route
 final-top: route-top
 	$(call ORFS,fcor) finish
+eco-top: final-top
+	$(call eco_stage,fcor,0,$(VIEW_DIR)/fcor_shard.lef,$(VIEW_DIR)/fcor_shard_slow.lib,$(VIEW_DIR)/fcor_shard_typical.lib,$(VIEW_DIR)/fcor_shard_fast.lib)
 
 # placement reports of the top at SS, and its picture
 TOP_RESULTS = $(call orfs_results,fcor)

@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/fcor/synth/fcor.v"
-def = "build/fcor/results/asap7/fcor/base/6_final.def"
-gds = "build/fcor/results/asap7/fcor/base/6_final.gds"
+def = "build/fcor/results/asap7/fcor/eco/6_final.def"
+gds = "build/fcor/results/asap7/fcor/eco/6_final.gds"
 
 # The scan ports carry nothing in the functional mode; 10% of the period outside keeps
 # the path from the chain ends in the center to the west pins bounded.

@@ -1,4 +1,4 @@
-# ECO on the routed shard: port buffers, setup and hold at the port registers, routed again
+# ECO on a routed level: port buffers, setup and hold at the port registers, routed again
 
 # extraction from a DEF
 # The place and route shell extracts cut resistance otherwise than sign-off, by up to
@@ -60,7 +60,7 @@ proc extract {label} {
   set spef $::env(ECO_REPORTS)/5_4_eco_$label.spef
   write_def $def
   exec env ECO_EXTRACT_DEF=$def ECO_EXTRACT_SPEF=$spef {*}$::env(ECO_EXTRACT_SHELL) -threads $::env(ECO_THREADS) \
-    -exit $::env(FLOW_SCRIPTS)/shard_eco.tcl > $::env(ECO_REPORTS)/5_4_eco_${label}_extract.log 2>&1
+    -exit $::env(FLOW_SCRIPTS)/eco.tcl >& $::env(ECO_REPORTS)/5_4_eco_${label}_extract.log
   file delete $def
   read_spef $spef
 }
@@ -93,7 +93,7 @@ proc signoff_view {label} {
     set out $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_$corner
     lappend jobs "env ECO_CHECK_MODE=$mode ECO_CHECK_CORNER=$corner ECO_CHECK_ODB=$odb\
       ECO_CHECK_SPEF=$::env(ECO_REPORTS)/5_4_eco_$label.spef ECO_CHECK_OUT=$out.txt\
-      $::env(ECO_SHELL) -threads 1 -exit $::env(FLOW_SCRIPTS)/shard_eco.tcl > $out.log 2>&1 &"
+      $::env(ECO_SHELL) -threads 1 -exit $::env(FLOW_SCRIPTS)/eco.tcl > $out.log 2>&1 &"
   }
   exec sh -c "[join $jobs \n]\nwait"
   file delete $odb
@@ -109,7 +109,7 @@ proc signoff_view {label} {
     foreach line $lines {
       lassign $line kind side slack name
       if {$kind eq "worst"} {
-        puts [format "shard_eco: %s %s %s %s %.2f" $label $mode $corner $side $slack]
+        puts [format "eco: %s %s %s %s %.2f" $label $mode $corner $side $slack]
         if {($side eq "max" && $corner eq "slow" || $side eq "min" && $corner in $::hold_corners) && $slack < $::target} {
           set met 0
         }
@@ -129,7 +129,7 @@ proc signoff_view {label} {
     }
   }
   array unset ::signoff
-  puts "shard_eco: $label [array size ::offset] endpoint offsets"
+  puts "eco: $label [array size ::offset] endpoint offsets"
   return $met
 }
 
@@ -194,7 +194,7 @@ proc corner_slacks {label} {
   foreach corner {slow typical fast} {
     set setup [worst max $corner]
     set hold [worst min $corner]
-    puts [format "shard_eco: %s %s setup %.2f hold %.2f" $label $corner $setup $hold]
+    puts [format "eco: %s %s setup %.2f hold %.2f" $label $corner $setup $hold]
     if {($corner eq "slow" && $setup < $::target) || ($corner in $::hold_corners && $hold < $::target)} {
       set met 0
     }
@@ -267,8 +267,13 @@ foreach inst [$block getInsts] {
 # A data port that meets anything but a buffer or an inverter gets a buffer of its own,
 # kept through the repairs below. Setup repair after the clock tree can take out a port's
 # plain input buffer (dst_valid lost its buffer so), so every port is checked again here.
+# The top leaves this to the flow, whose port buffers sign-off accepts there.
+set ports {}
+if {$::env(ECO_PORT_BUFFERS)} {
+  set ports [$block getBTerms]
+}
 set port_buffers 0
-foreach bterm [$block getBTerms] {
+foreach bterm $ports {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk}} {
     continue
@@ -290,10 +295,10 @@ foreach bterm [$block getBTerms] {
                   -buffer_name port_buf -net_name port_net]
   }
   set_dont_touch $buffer
-  puts "shard_eco: [$bterm getName] gets [get_full_name $buffer]"
+  puts "eco: [$bterm getName] gets [get_full_name $buffer]"
   incr port_buffers
 }
-puts "shard_eco: $port_buffers ports get a buffer of their own"
+puts "eco: $port_buffers ports get a buffer of their own"
 
 # rounds of edits, routing and extraction
 set rounds $::env(ECO_ROUNDS)
@@ -307,7 +312,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
   # hold margin, since most late port paths have 10 to 20 ps of hold to spare at FF.
   set setup_changes 0
   set ends [failing max slow $setup_margin]
-  puts "shard_eco: round $round, [dict size $ends] endpoints under the setup margin of $setup_margin"
+  puts "eco: round $round, [dict size $ends] endpoints under the setup margin of $setup_margin"
   dict for {name slack} $ends {
     set end [get_pins $name]
     set path [lindex [find_timing_paths -to $end -path_delay max -scenes slow -group_path_count 1] 0]
@@ -324,7 +329,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       incr setup_changes [try_variants $inst [list path_slack max slow -to $end] [list hold_slack -through $pin] $floor]
     }
   }
-  puts "shard_eco: round $round, $setup_changes cells changed for setup"
+  puts "eco: round $round, $setup_changes cells changed for setup"
 
   # hold
   # Cells on an early path are tried from the register back, slower threshold voltages and
@@ -337,7 +342,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       dict set ends $name 1
     }
   }
-  puts "shard_eco: round $round, [dict size $ends] endpoints under the hold margin of $hold_margin"
+  puts "eco: round $round, [dict size $ends] endpoints under the hold margin of $hold_margin"
   foreach name [dict keys $ends] {
     set end [get_pins $name]
     set paths {}
@@ -359,7 +364,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       }
     }
   }
-  puts "shard_eco: round $round, $hold_changes cells changed for hold"
+  puts "eco: round $round, $hold_changes cells changed for hold"
   corner_slacks "round $round edited"
 
   # placement of the new and changed cells
@@ -376,7 +381,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       lappend locked $inst
     }
   }
-  puts "shard_eco: round $round, [llength $changed] cells new or changed"
+  puts "eco: round $round, [llength $changed] cells new or changed"
   if {![llength $changed]} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
@@ -407,7 +412,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "shard_eco: round $round, [dict size $touched_nets] nets routed again"
+  puts "eco: round $round, [dict size $touched_nets] nets routed again"
   global_route -end_incremental
 
   # detailed routing
@@ -418,7 +423,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
     if {![regexp {DRT-1231} $message]} {
       error $message
     }
-    puts "shard_eco: $message"
+    puts "eco: $message"
     foreach name [regexp -all -inline {[^\s,]+} [lindex [split $message :] end]] {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
