@@ -291,3 +291,74 @@ top_route_4, and its timing has been read only by the flow's own final report (w
 carry nothing while scan_en selects SI, are now bounded instead of checked for hold; on
 top_route_4 the worst shift hold at FF went from -146 ps to +2.9 ps in an own timing
 session with the new constraints.
+
+
+Third round: ECO stages and the bench's random starts
+------------------------------------------------------
+
+The bench gained a ``sweep`` run and more reset rounds, which lifted the mutant draws to
+their bars: the top catches 26 of 30 (16 of 20 in control logic) and the shard 27 of 30
+(14 of 20), both in ``--only`` runs on commit 8ba2406.
+
+The top's whole run on top_route_5 (125 minutes, with the shard's function checks beside
+it) passed 24 checks, drc among them, so the slotted M9 straps hold. It left setup at
+-0.29 ps on two ingress endpoints, the gate-level runs of two tests from the seed-2 start,
+power and ir (the power table's SRAM entries, below), and ``levels``, which fails while the
+shard is not signed off.
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.00029 ns, desc_data[238] to u_ingress.head[151]; 2 of 28123 endpoints
+   OPEN  gatesim      14 of 18; dr4_dr6_epochs and sweep fail from seed2 on both netlists
+   PASS  drc          3 of 3 items passed, 7499 s
+   PASS  lvs          7 of 7 items passed, 2850 s
+
+Both gate-level misses came from the bench, not the design. The epoch test took the first
+probe key whose row-0 counter read 1 as the first descriptor of the new epoch, but the
+probe could share that counter with keys counted before the tick, so a probe before the
+tick could read 1 as well. In a trace of the seed-2 run the design's timer expired exactly
+5 + n x EPOCH_LEN cycles after the core reset, as the specification asks. Probes now share no counter with
+earlier traffic and must equal the reference; a copy of the epoch timer one cycle early
+and one cycle late each fails the test. The sweep run placed its key pairs on words whose
+other counters the key-table keys had already raised, so a pair key could look up in a
+random set and leave an eviction that the reference cannot decide. It now takes only
+words whose other counters are empty, and the filler keys of two epoch-test cases stay
+below the threshold. All nine runs then pass on the top-level RTL from a zero start, an
+all-ones start and random starts 1 to 3 (45 runs, the simulator of the sign-off bench).
+
+The shard's last misses were on port paths, where the budget window is narrow and hold
+buffers sit on the setup side. A scripted ECO stage (``make eco-shard``,
+``flow/scripts/eco.tcl``) works on the routed database: it swaps the Vt and size of cells
+on paths under 5 ps of setup or 4.5 ps of hold, puts back a buffer on any port that meets
+logic (``dst_valid`` had lost its own to repair after the tree), routes the changed nets
+again, extracts and times each corner in a session of its own, and repeats up to three
+rounds. The place and route engine's extraction gave the same SPEF with and without the
+cut resistances that sign-off sets, and read single port paths up to 7 ps away from it,
+so the rounds extract a DEF in OpenROAD instead (``tools/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shard, sign-off
+     - shard_route_6
+     - after the ECO stage (three rounds)
+   * - Setup, func at SS
+     - -5.3 ps, 17 endpoints
+     - +3.8 ps
+   * - Hold, func and shift at FF
+     - -0.1 ps, 1 endpoint
+     - +1.1 ps
+   * - Ports meeting logic with no buffer
+     - 1 (``dst_valid``)
+     - 0
+   * - Router markers, opens, shorts
+     - 0
+     - 0
+
+The three rounds changed 214, 100 and 4 cells and routed 441, 209 and 8 nets again; the
+stage took 14 minutes with the final report and GDS merge.
+
+With the ECO'd shard's views the top read -1.6 ps of setup at SS and -1.4 ps of hold at
+FF at its own port registers. The same stage on the top (``make eco-top``, the flow's port
+buffers kept) changed 160 and then 14 cells in two rounds and stopped at +4.7 ps setup and
++3.7 ps hold in its own timing, 11 minutes in all. The top's GDS now merges the ECO'd shard.
