@@ -362,3 +362,26 @@ With the ECO'd shard's views the top read -1.6 ps of setup at SS and -1.4 ps of 
 FF at its own port registers. The same stage on the top (``make eco-top``, the flow's port
 buffers kept) changed 160 and then 14 cells in two rounds and stopped at +4.7 ps setup and
 +3.7 ps hold in its own timing, 11 minutes in all. The top's GDS now merges the ECO'd shard.
+
+The shard's whole run on its ECO'd layout (commit 5d1a006, 95 minutes beside the top's
+checks) passed 26 checks and recorded its figures in ``runs/signoff.csv``; only the static
+drop is open. The top's run of every check but drc, power and ir on its ECO'd layout
+(commit d8e1871) passed timing, LVS, routing and the gate-level runs of both netlists from
+every start; its mutant draw fell to 25 of 30 with the bench fix above.
+
+.. code-block:: text
+
+   fcor_shard  SIGNOFF OPEN (not signed off): 26 passed; open: ir
+   fcor_shard  PASS  slack    setup/func/SS +0.003806 ns, hold/func/FF +0.001062 ns
+   fcor_shard  PASS  gatesim  18 of 18 items
+   fcor_shard  PASS  drc      3 of 3 items
+   fcor_shard  OPEN  ir       drop/VDD 1.1937 %, drop/VSS 1.2726 % (at most 0.75)
+   fcor        PASS  slack    setup/func/SS +0.005739 ns, hold/func/FF +0.005131 ns
+   fcor        PASS  gatesim  18 of 18 items (the pending row had nothing left under it)
+   fcor        PASS  lvs      7 of 7 items
+   fcor        FAIL  mutants  all: 25 of 30 caught (at least 85 %); control 16 of 20
+
+Not repeated after the ECO stages: the top's drc (passed on top_route_5 before them), and
+power and ir at the top, which stop on the power table. The figures of the top in
+``runs/signoff.csv`` are those of its whole run on top_route_5 before its ECO stage.
+
