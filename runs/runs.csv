@@ -55,4 +55,4 @@ top_route_4,fcor,2,detailed route and routed repair,,,,,,,,0,,100,
 top_route_4,fcor,2,final,,10542,69.5,-3.5,-94.7,2.9,,0,10.9,,
 top_route_5,fcor,2,final,,,69.8,4.9,0.0,,16,0,10.8,,
 shard_eco_1,fcor_shard,2,ECO stage on shard_route_6 (three rounds),,15150,68.9,3.8,0.0,1.1,,0,10.2,838,
-top_eco_1,fcor,2,ECO stage on top_route_5 (two rounds),,10389,69.8,5.7,0.0,5.1,,0,10.9,661,
+top_eco_1,fcor,2,ECO stage on top_route_5 (two rounds),,,69.8,5.7,0.0,5.1,,0,10.9,661,
