@@ -1330,7 +1330,6 @@ module fcor_tb;
         begin
             key_t probe[$];
             key_t partner[20];
-            key_t writer_source[$];
             key_t near_source[$];
             key_t avoid[$];
             int probe_stamp[20];
@@ -1343,14 +1342,12 @@ module fcor_tb;
             // be zero in the reference and no other key counted from the tagged keys to the
             // reads may share a counter with it. Counters left by the cases of the first epoch
             // can still hold 2 or more here.
-            foreach (tag_writers[i]) writer_source.push_back(random_key());
             foreach (near[i]) near_source.push_back(random_key());
             avoid = used;
             foreach (tag_probes[i]) avoid.push_back(tag_probes[i]);
             foreach (tag_writers[i]) avoid.push_back(tag_writers[i]);
             foreach (near[i]) avoid.push_back(near[i]);
             foreach (late[i]) avoid.push_back(late[i]);
-            foreach (writer_source[i]) avoid.push_back(writer_source[i]);
             foreach (near_source[i]) avoid.push_back(near_source[i]);
             for (int j = 0; j < 20; j++) begin
                 partner[j] = fresh_key(avoid);
@@ -1373,7 +1370,9 @@ module fcor_tb;
                 probe_stamp[j] = stamp;
                 push(make_desc(probe[j], partner[j], 8'h00, 16'd0));
                 if (j == 14) begin
-                    foreach (tag_writers[i]) push(make_desc(writer_source[i], tag_writers[i], 8'h00, 16'd0));
+                    // Each writer updates its words once from each lane: as the destination
+                    // beside the next shard's writer as the source.
+                    foreach (tag_writers[i]) push(make_desc(tag_writers[(i + 1) % 6], tag_writers[i], 8'h00, 16'd0));
                     foreach (near[i]) push(make_desc(near_source[i], near[i], 8'h00, 16'd0));
                 end
             end
@@ -1415,8 +1414,8 @@ module fcor_tb;
     // Keys for the epoch tags of the words that the sweep reaches last. In each shard and row,
     // one key per group of sixteen words in words 32 to 63 of a bank, all with the same low
     // four word bits, counted once before the last short epoch ends; right after the expiry a
-    // writer updates the word with those low bits in words 16 to 31 of bank 0, before the sweep
-    // comes to the groups. A tagged key shares its other three rows with the shard's other
+    // writer updates the word with those low bits in words 16 to 31 of bank 0 from each of the
+    // two lanes, before the sweep comes to the groups. A tagged key shares its other three rows with the shard's other
     // tagged keys, so its estimate is its own row's count.
     task automatic tag_keys(ref key_t tag_probes[$], ref key_t tag_writers[$]);
         int groups[8] = '{2, 3, 6, 7, 10, 11, 14, 15};
