@@ -385,3 +385,46 @@ Not repeated after the ECO stages: the top's drc (passed on top_route_5 before t
 power and ir at the top, which stop on the power table. The figures of the top in
 ``runs/signoff.csv`` are those of its whole run on top_route_5 before its ECO stage.
 
+
+
+Fourth round: the top's drc after its ECO stage, a mutant answered, the shard's drop traced
+--------------------------------------------------------------------------------------------
+
+The top's drc check, run alone on its ECO'd layout (``signoff run --only drc``, the layout
+of commit f61c3cc, 101 minutes beside other runs), passed: the deck ran its 258 rules on
+458 of the die's 2288 windows and found no violation outside the rules that stock blocks
+break too; no wire, via, pin or cell of the database is missing from the GDS. With it,
+every check of the ECO'd top has passed except power and ir, which stop on the power table.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6058 s
+         note: the deck ran on 458 of the die's 2288 windows; --seed draws others
+
+The top's mutant draw had one survivor under its bar: bit 10 of a sketch row's one-hot
+write-high mask stuck at 1, in shard 1, row 2. The epoch test's tag writers, which update
+a word in bank 0 right after an expiry so that a faulty mask marks a probe's word current
+and the sweep skips it, went in as destinations only, so they reached lane 1 and never
+lane 0. Each writer now goes in once as the destination beside the next shard's writer as
+the source (commit fe00731). The top's ``--only`` run of lock, design, bench, coverage and
+mutants on that tree catches 26 of 30 (16 of 20 in control logic), at the bar; bench 13 of
+13, coverage passes; the shard's function run on the same bench passes bench and coverage.
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 533 s
+   PASS  coverage     3 of 3 items passed, 750 s
+   FAIL  mutants      2 of 3 items passed, 2389 s
+         fail pending/*: nothing fails under the pending row fcor:mutants: remove the row
+
+The pending row was removed after that run.
+
+The shard's static drop (1.19% on VDD, 1.27% on VSS, the shard's whole run on its ECO'd
+layout) was traced in that run's ir report and current map. The mean drop over the shard
+is 0.42 mV; the worst points are the sketch banks' own supply nodes (8.4 mV at
+u_sketch.gen_row[2].row.gen_bank[2]). The 19 SRAMs draw 164 mW of the workload's 204 mW:
+a sketch bank takes 8.8 mW, the clock-pin energy of its Liberty on both clocks every cycle
+and the power table's 1.1 mW. About 12 mA a bank climbs from the M4 supply bars through
+two-cut V4 vias (0.3 to 0.6 mA each) into the macro grid's two 0.12 um M5 straps over
+the bank and on to M6. The next shard floorplan needs more cuts there: wider or denser M5
+straps in the macro grid.
