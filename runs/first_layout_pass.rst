@@ -428,3 +428,24 @@ and the power table's 1.1 mW. About 12 mA a bank climbs from the M4 supply bars 
 two-cut V4 vias (0.3 to 0.6 mA each) into the macro grid's two 0.12 um M5 straps over
 the bank and on to M6. The next shard floorplan needs more cuts there: wider or denser M5
 straps in the macro grid.
+
+A trial of that change was run in a scratch build of commit 9df2b5f with one edit, not
+committed: the macro grid's M5 straps 0.216 um wide at a 1.8 um pitch (0.12 um at 2.7 um
+in ``flow/scripts/pdn.tcl``), synthesis to the ECO stage as ``make`` runs it, then
+``signoff run --only ir`` on the result. Global routing ended with 298 overflowing gcell
+edges (97 on shard_route_6), detailed routing with no marker, and the ECO stage with
+-0.99 ps of setup and -0.49 ps of hold in its own timing. The drop fell only to 1.05% on
+VDD and 1.16% on VSS, and its worst point moved off the banks:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 3610 s
+         fail drop/VDD: 1.0543 % (at most 0.75), 7.38 mV at clkbuf_macro14413 (13.122, 149.04)
+         fail drop/VSS: 1.1567 % (at most 0.75), 8.1 mV at clkbuf_macro14413 (13.122, 149.31)
+
+That cell is a clock buffer of the SRAM clocks in the row just above a bank's halo. Its
+rail has no via stack near it: the stacks on the M5 strap at x = 12.59 um begin only a row
+higher, beyond the halo, so its current runs 4.9 um along the 18 nm M2 rail to the stack
+at x = 17.99 um (about 30 uA over some 230 ohm, from the current map). The same point read 7.3 mV in the whole run, second to the
+banks. So the next shard grid needs both: more cuts over the banks, and a via stack on
+every rail beside a bank (a denser core M5 pitch, or straps that run on through the halo).
