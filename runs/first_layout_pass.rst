@@ -449,3 +449,18 @@ higher, beyond the halo, so its current runs 4.9 um along the 18 nm M2 rail to t
 at x = 17.99 um (about 30 uA over some 230 ohm, from the current map). The same point read 7.3 mV in the whole run, second to the
 banks. So the next shard grid needs both: more cuts over the banks, and a via stack on
 every rail beside a bank (a denser core M5 pitch, or straps that run on through the halo).
+
+A second trial added the other half (same scratch build way, not committed): the core
+grid's M5 straps at a 2.7 um pitch instead of 5.4 um, with the macro straps of the first
+trial. Global routing overflowed on 2092 gcell edges, detailed routing ended with no
+marker, and the ECO stage closed at +4.19 ps of setup and +0.56 ps of hold in its own
+timing (two rounds). ``signoff run --only ir`` then passed on both nets:
+
+.. code-block:: text
+
+   drop/VDD  pass  0.56886 % (at most 0.75), 3.98 mV at clkbuf_macro15379 (13.122, 149.04)
+   drop/VSS  pass  0.53329 % (at most 0.75), 3.73 mV at clkbuf_macro15379 (13.122, 149.31)
+
+This grid is the change for the shard's next layout. It is not in the committed flow yet:
+the shard's drc, lvs and timing, its views and the top built on them have not been
+through sign-off with it, and its global route is far more crowded.
