@@ -48,13 +48,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-[power]
-macro_mw.fakeregfile_64x64 = 1.1
-macro_mw.fakeram7_64x256 = 2.4
+# The SRAMs lie inside the shard blocks, so their power from the specification's table
+# (1.1 mW per 64x64, 2.4 mW per 64x256) reaches the top through each shard copy's own run.
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+# outline fixed at RTL freeze: 1,037.334 x 211.380 um, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 219272
 
 [[goal]]
 figure = "bench_random_desc_per_kcycle"

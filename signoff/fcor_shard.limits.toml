@@ -26,3 +26,8 @@ macro_mw.fakeram7_64x256 = 2.4
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze: 158.868 x 187.380 um, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29769
