@@ -1,8 +1,9 @@
-# Bump pads as patches of M9: cut the M9 straps to the pads and make the pads the supply pins
+# Bump pads as patches of M9: the supply pins are the parts of each rail's M9 fingers
+# that lie under a pad
 #
-# Rows of bumps stand 50 um apart, centred on the strip. Each rail's M9 strap keeps a
-# 16 um square under every row, and the M8 to M9 vias outside the squares go with the rest
-# of the strap, so a rail is fed only where a bump sits.
+# Rows of bumps stand 50 um apart, centred on the strip, and each group of M9 fingers
+# carries one column of its rail's bumps. The fingers stay whole between the rows, but a
+# rail is fed only where a pad sits.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,53 +26,36 @@ if {![llength $rows]} {
     error "top_bumps: no row of bumps fits the core"
 }
 
-proc inside {x y patches} {
-    foreach patch $patches {
-        lassign $patch x1 y1 x2 y2
-        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-            return 1
-        }
-    }
-    return 0
-}
-
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
-    set patches {}
+
+    # fingers, and the columns they form: fingers less than a pad apart share a pad
+    set fingers {}
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
-                continue
-            }
-            set x1 [$sbox xMin]
-            set x2 [$sbox xMax]
-            odb::dbSBox_destroy $sbox
-            foreach center $rows {
-                set y1 [expr {$center - $pad / 2}]
-                set y2 [expr {$center + $pad / 2}]
-                odb::dbSBox_create $swire $m9 $x1 $y1 $x2 $y2 STRIPE
-                lappend patches [list $x1 $y1 $x2 $y2]
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+                lappend fingers [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
             }
         }
     }
-
-    # vias that no longer land on M9
-    set removed 0
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia]} {
-                continue
-            }
-            set via [$sbox getBlockVia]
-            set top [expr {$via ne "NULL" ? [$via getTopLayer] : [[$sbox getTechVia] getTopLayer]}]
-            if {[$top getName] eq "M9" && ![inside [$sbox xCenter] [$sbox yCenter] $patches]} {
-                odb::dbSBox_destroy $sbox
-                incr removed
-            }
+    set fingers [lsort -integer -index 0 $fingers]
+    set columns {}
+    set column {}
+    foreach finger $fingers {
+        if {[llength $column] && [lindex $finger 2] - [lindex $column 0 0] > $pad} {
+            lappend columns $column
+            set column {}
         }
+        lappend column $finger
+    }
+    if {[llength $column]} {
+        lappend columns $column
+    }
+    if {![llength $columns]} {
+        error "top_bumps: $net_name has no M9 finger"
     }
 
-    # the patches are the rail's pins
+    # the pads' patches are the rail's pins
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
         error "top_bumps: no supply pin $net_name"
@@ -79,10 +63,22 @@ foreach net_name {VDD VSS} {
     foreach bpin [$bterm getBPins] {
         odb::dbBPin_destroy $bpin
     }
-    foreach patch $patches {
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m9 {*}$patch
-        $bpin setPlacementStatus FIRM
+    set patches 0
+    foreach column $columns {
+        foreach center $rows {
+            set y1 [expr {$center - $pad / 2}]
+            set y2 [expr {$center + $pad / 2}]
+            set bpin [odb::dbBPin_create $bterm]
+            foreach finger $column {
+                lassign $finger x1 fy1 x2 fy2
+                if {$fy1 > $y1 || $fy2 < $y2} {
+                    error "top_bumps: an M9 finger of $net_name ends inside a pad"
+                }
+                odb::dbBox_create $bpin $m9 $x1 $y1 $x2 $y2
+            }
+            $bpin setPlacementStatus FIRM
+            incr patches
+        }
     }
-    puts "top_bumps: $net_name has [llength $patches] bump patches in [llength $rows] rows, $removed M9 vias removed"
+    puts "top_bumps: $net_name has $patches bump patches, [llength $columns] columns in [llength $rows] rows"
 }

@@ -8,30 +8,35 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells
-# The M6 straps take about 11 of the 166 M6 tracks of a channel, which leaves the key bus
-# its share. M7 straps cover a fifth of the M7 tracks over the center region.
+# The center's cells draw some 6 W/mm2, as a shard's do, so the top's own rows get the
+# shard's M5 pitch of 2.7 um and M6 at 5.4 um. The M6 straps then take about 22 of the 166
+# M6 tracks of a channel, which still leaves the key bus its share. M7 straps cover a fifth
+# of the M7 tracks over the center region.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
 
-# Bump pads: M9 is drawn at the pad width (16 um), one strap group of each rail every
-# 50 um, and flow/scripts/top_bumps.tcl cuts it to the pads' patches. The specification's
-# IR section asks for less than 1.18% of drop per W/mm2 at the top, against 1.69% for
-# single-point bumps at 50 um; a 16 um patch spreads each bump's current over some three M8
-# straps of its rail, which on this kit's M9 (0.4 ohm a square) brings that to about 0.8%
-# per W/mm2 (estimate), or 1.5% at the shards' 1.9 W/mm2, inside the 2.25% share of the top.
-# The kit allows M9 at most 2 um wide, so each strap is slotted into six fingers of 1.8 um
-# with the 1 um spacing that long M9 edges need.
+# M8 and M9 carry power only, and the kit caps both at 2 um of width with 1 um between
+# long edges. M8 is a dense mesh of 1.8 um straps, VDD and VSS alternating at 2.8 um, which
+# spreads each bump's current across the strip. On M9 every column of bumps gets a group of
+# six 1.8 um fingers of its rail that runs the full height, and flow/scripts/top_bumps.tcl
+# makes the pads' patches of those fingers the supply pins. Bumps of one rail stand 50 um
+# apart in rows and columns, the other rail's columns halfway between.
+# Each rail covers 32% of M8 and 22% of M9, which at the kit's 0.36 ohm a square leaves
+# some 1.1 and 1.6 ohm a square for each rail across and along the strip.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
+
 set m9_finger 1.8
 set m9_slot 1.0
-for {set finger 0} {$finger < 6} {incr finger} {
-    set offset [expr {10.0 + $finger * ($m9_finger + $m9_slot)}]
-    add_pdn_stripe -grid core -layer M9 -width $m9_finger -spacing [expr {25.0 - $m9_finger}] \
-        -pitch 50.0 -offset $offset
+set bump_pitch 50.0
+foreach {net column} {VDD 10.0 VSS 35.0} {
+    for {set finger 0} {$finger < 6} {incr finger} {
+        add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_finger -pitch $bump_pitch \
+            -offset [expr {$column + $finger * ($m9_finger + $m9_slot)}]
+    }
 }
 
 # The kit's rules want the V6 and V8 cuts farther apart than the default via arrays set them.
