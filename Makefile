@@ -466,3 +466,51 @@ include murphi/model.mk
 
 bench:
 	signoff run signoff/fcor.toml --only lock,design,bench
+
+# static drop of the top's grid, an estimate of the flow's own analysis
+# Each shard copy draws its own sign-off run's power (SHARD_POWER_W) and the top's cells a
+# vectorless 0.2 toggle rate, at TT from the bump patches. GRID_PDN re-plans the grid first.
+GRID_DIR := $(BUILD)/grid_drop
+SHARD_POWER_W ?= 0.2039
+GRID_ODB ?= $(TOP_FINAL).odb
+.PHONY: grid-drop
+grid-drop:
+	mkdir -p $(GRID_DIR)
+	GRID_LIBS='$(call view_libs,TT) $(VIEW_DIR)/fcor_shard_typical.lib $(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz' \
+	    GRID_ODB=$(GRID_ODB) GRID_SDC=flow/sdc/fcor_func.sdc PLATFORM_DIR=$(ASAP7) \
+	    GRID_BLOCK_POWER='fcor_shard $(SHARD_POWER_W)' GRID_REPORT=$(GRID_DIR)/drop.txt \
+	    GRID_PDN=$(GRID_PDN) GRID_POST_PDN=$(GRID_POST_PDN) \
+	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/grid_drop.tcl > $(GRID_DIR)/drop.log 2>&1
+	grep -E 'source patches|Percentage drop' $(GRID_DIR)/drop.txt
+
+# Sign-off from a clean checkout: both levels to GDS with their ECO stages, the shard's
+# views, a whole sign-off run of the shard and then of the top (whose levels check reads the
+# shard's report), and the project's own checks on the final layouts. Every step runs; the
+# target fails unless both levels say SIGNOFF PASS and every own check passes.
+SIGNOFF_STEPS := $(BUILD)/signoff-steps
+OWN_SIGNOFF_CHECKS := scan-sim-shard scan-sim-top xcheck flat-timing port-skew check-utilization check-channels \
+    check-cell-mix-layout check-withdrawn check-floorplan check-top-floorplan rebank-record views check-views
+.PHONY: signoff layouts
+layouts:
+	$(MAKE) synth-shard
+	$(MAKE) synth-top
+	$(MAKE) place-shard
+	$(MAKE) eco-shard
+	$(MAKE) shard-views
+	$(MAKE) place-top
+	$(MAKE) eco-top
+
+signoff: layouts
+	mkdir -p $(SIGNOFF_STEPS)
+	status=0; \
+	for level in fcor_shard fcor; do \
+	    signoff run signoff/$$level.toml --record > $(SIGNOFF_STEPS)/signoff_$$level.log 2>&1; \
+	    verdict=$$(tail -n 1 $(SIGNOFF_STEPS)/signoff_$$level.log); \
+	    echo "$$level: $$verdict"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	    if $(MAKE) $$check > $(SIGNOFF_STEPS)/$$check.log 2>&1; then echo "PASS $$check"; \
+	    else echo "FAIL $$check"; tail -n 5 $(SIGNOFF_STEPS)/$$check.log; status=1; fi; \
+	done; \
+	exit $$status
