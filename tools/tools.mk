@@ -54,6 +54,17 @@ define scan_shift_run
 	cd $(1) && rm -f trace.txt && ./obj/scan_shift_tb +verilator+rand+reset+2 > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 endef
 
+# four-state reset simulation
+# $(call reset_x_sim,DIR,BENCH,PARAMETERS) runs the bench on the files in DIR/files.f from an
+# unknown start state, without specify timing, and leaves DIR/sim.log and the exit code in
+# DIR/sim.exit. A failed check in the bench gives exit 1.
+RESET_X_THREADS ?= 4
+RESET_X_SEED ?= 1
+RESET_X_WALL_S ?= 300
+reset_x_sim = (cd $(1) && timeout $(RESET_X_WALL_S) $(POPPY) sim -f files.f --top $(2) $(addprefix -G,$(3)) \
+    --seed $(RESET_X_SEED) --timescale 1ns/1ps -nospecify --threads $(RESET_X_THREADS) \
+    --build-threads $(RESET_X_THREADS) > sim.log 2>&1; echo $$? > sim.exit)
+
 # equivalence
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 900
