@@ -286,6 +286,68 @@ test-scan-sim: $(if $(filter command line,$(origin SHARD_SCAN_NETLIST)),,layout-
 	$(call scan_shift_run,$(SCAN_SIM)/sim_swapped)
 	$(PYTHON) scripts/scan_shift_sim.py check --work $(SCAN_SIM)/sim_swapped; test $$? -eq 1
 
+# four-state reset check of both levels, RTL and synthesized netlists (tb/reset_x)
+# A netlist cycle of the top costs about 8 ms, so only the top's RTL run goes on past the first
+# epoch expiry (cycle 5 + 65,536).
+XCHECK_DIR := $(BUILD)/reset_x
+XCHECK_CELLS := $(XCHECK_DIR)/cells.v
+XCHECK_MODELS := $(XCHECK_CELLS) tb/scan/scan_kit_cells.sv $(MACRO_RTL)
+XCHECK_SHARD_NETLIST ?= $(SHARD_SYNTH)/fcor_shard.v
+XCHECK_TOP_NETLIST ?= $(TOP_SYNTH)/fcor.v
+XCHECK_TOP_RTL_CYCLES ?= 66000
+XCHECK_CASES := $(XCHECK_DIR)/cases
+
+.PHONY: xcheck test-xcheck
+
+# cell models from the Liberty functions; the clock gates have none there (tb/scan)
+$(XCHECK_CELLS):
+	mkdir -p $(dir $@)
+	yosys -q -p '$(foreach lib,$(SYNTH_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+$(SHARD_SYNTH)/fcor_shard.v:
+	$(MAKE) synth-shard
+
+$(TOP_SYNTH)/fcor.v:
+	$(MAKE) synth-top
+
+# $(call reset_x_case,RUN,BENCH,FILES,PARAMETERS) runs one bench in $(XCHECK_DIR)/RUN and shows its
+# result lines; reset_x_pass also requires the simulator's exit 0 and the bench's pass line.
+reset_x_case = rm -rf $(XCHECK_DIR)/$(1) && mkdir -p $(XCHECK_DIR)/$(1) \
+    && realpath -e $(XCHECK_MODELS) $(3) tb/reset_x/$(2).sv > $(XCHECK_DIR)/$(1)/files.f \
+    && $(call reset_x_sim,$(XCHECK_DIR)/$(1),$(2),$(4)) \
+    && { grep -h 'reset_x: \|^RESET_X' $(XCHECK_DIR)/$(1)/sim.log || tail -n 10 $(XCHECK_DIR)/$(1)/sim.log; \
+         echo "reset_x: $(1): simulator exit $$(cat $(XCHECK_DIR)/$(1)/sim.exit)"; }
+reset_x_pass = $(reset_x_case) && test "$$(cat $(XCHECK_DIR)/$(1)/sim.exit)" = 0 \
+    && grep -q '^RESET_X PASS' $(XCHECK_DIR)/$(1)/sim.log
+reset_x_fail = $(reset_x_case) && test "$$(cat $(XCHECK_DIR)/$(1)/sim.exit)" = 1 \
+    && grep -q '^RESET_X FAIL' $(XCHECK_DIR)/$(1)/sim.log
+
+# Every run goes ahead, and the target fails if one of them failed.
+xcheck: $(XCHECK_CELLS) $(XCHECK_SHARD_NETLIST) $(XCHECK_TOP_NETLIST)
+	status=0; \
+	$(call reset_x_pass,shard_rtl,reset_x_shard_tb,$(COMMON_RTL) $(SHARD_RTL)) || status=1; \
+	$(call reset_x_pass,shard_netlist,reset_x_shard_tb,$(XCHECK_SHARD_NETLIST)) || status=1; \
+	$(call reset_x_pass,top_rtl,reset_x_top_tb,$(COMMON_RTL) $(SHARD_RTL) $(TOP_RTL),CYCLES=$(XCHECK_TOP_RTL_CYCLES)) || status=1; \
+	$(call reset_x_pass,top_netlist,reset_x_top_tb,$(XCHECK_SHARD_NETLIST) $(XCHECK_TOP_NETLIST)) || status=1; \
+	exit $$status
+
+# The check must refuse the top's RTL with reg_ack's register left out of its reset, and the
+# shard's netlist with init_done's flip-flop fed from its own output, and name the port. Both
+# inputs are run unchanged first, so that the refusal is down to the change.
+test-xcheck: $(XCHECK_CELLS) $(XCHECK_SHARD_NETLIST)
+	mkdir -p $(XCHECK_CASES)
+	sed '0,/reg_ack_q <= 1.b0;/{//d}' rtl/top/fcor_reg_front.sv > $(XCHECK_CASES)/fcor_reg_front.sv
+	test $$(diff rtl/top/fcor_reg_front.sv $(XCHECK_CASES)/fcor_reg_front.sv | grep -c '^[<>]') -eq 1
+	$(call reset_x_pass,test_top_rtl,reset_x_top_tb,$(COMMON_RTL) $(SHARD_RTL) $(TOP_RTL))
+	$(call reset_x_fail,test_top_rtl_unreset_ack,reset_x_top_tb,$(COMMON_RTL) $(SHARD_RTL) \
+	    $(filter-out rtl/top/fcor_reg_front.sv,$(TOP_RTL)) $(XCHECK_CASES)/fcor_reg_front.sv)
+	grep -q 'reset_x: fcor: reg_ack is x in reg_clk cycle [0-9]* after reset' $(XCHECK_DIR)/test_top_rtl_unreset_ack/sim.log
+	$(PYTHON) scripts/unreset_register.py --netlist $(XCHECK_SHARD_NETLIST) --register u_sketch.init_done \
+	    --out $(XCHECK_CASES)/fcor_shard_unreset_init_done.v
+	$(call reset_x_pass,test_shard_netlist,reset_x_shard_tb,$(XCHECK_SHARD_NETLIST))
+	$(call reset_x_fail,test_shard_netlist_unreset_init_done,reset_x_shard_tb,$(XCHECK_CASES)/fcor_shard_unreset_init_done.v)
+	grep -q 'reset_x: fcor_shard: init_done is x in cycle 1 after reset' $(XCHECK_DIR)/test_shard_netlist_unreset_init_done/sim.log
+
 # constraints before routing
 early:
 	signoff run signoff/fcor_shard.toml --early $(BUILD)/fcor_shard/synth/fcor_shard.v
