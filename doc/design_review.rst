@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by workin
 concrete cases through it. Rows DR1 to DR12 are the findings of that review. Rows R1
 to R5 come from a second review of the plan, which looked for hazards in the flow
 control between the top and the shards, in the write path of the sketch and in the
-clock crossing. Every fix is part of the specification.
+clock crossing. Every fix of those rows is part of the specification. Rows from C1 on
+come from design changes after the first layouts, each with the case on the layout that
+failed, and their fixes are in the flow scripts.
 
 The last column names what covers each case. A run of the top-level testbench is
 named as the bench names it (``test=NAME``), a unit bench by its folder and scenario
@@ -95,8 +97,11 @@ says what is left.
      - The synchronizer stages are DFFASRHQNx1, the only flip-flops without scan,
        bypassed by the reset pins in test mode.
      - Scan shift simulation through every chain of the placed shard and top, which
-       fails on a shard with two links swapped. The sign-off crossings check has not
-       run yet, since it needs the final netlist.
+       fails on a shard with two links swapped. The sign-off crossings check passes in
+       the functional mode: at the top, where the synchronizers are, 8 of 8 items on
+       top_route_4 once every register-port flip-flop that ends a chain was listed as a
+       chain end, and again on the ECO'd top (commit d8e1871). The shard has no
+       crossing, and the check passes in its whole run on shard_eco_1 (commit 5d1a006).
    * - DR8
      - The first synthesis gives 52,000 cells per shard at LANES = 2 and 38,000 at
        LANES = 1. Choosing by nearness to 44,000 takes 1 and both workloads fall to
@@ -117,16 +122,22 @@ says what is left.
        80 um wide (die about 890 x 178 um), and the width is taken from the first
        synthesis before the outline is fixed.
      - First synthesis record, synth_3 (center region 62.7 um wide); top placement
-       record, top_place_4 (center region at 62.5% after repair). The floorplan check
-       covers the shard only.
+       record, top_place_4 (center region at 62.5% after repair); ``make
+       check-utilization`` and ``make check-top-floorplan`` on the routed top, which pass
+       on top_route_5 (center region at 69.8%).
    * - DR10
      - Macros put 1.13 W/mm2 on a shard and logic about 0.8 more. With bumps as single
        points the top alone reaches about 3.2% under a 1% and 2% split.
      - serious
      - Bumps are modeled as their pad patches at a pitch that the power plan
        derives, and the split is 0.75% inside a shard and 2.25% at the top.
-     - Sign-off IR check at both levels, not run yet (it needs the routed grid). The
-       top's pad patches are drawn (top_place_4).
+     - Sign-off ir check at both levels. Neither level meets its share in a sign-off
+       run yet. The shard's whole run on shard_eco_1 (commit 5d1a006) read 1.19% on VDD
+       and 1.27% on VSS against 0.75%, which C1 takes up. At the top the power and ir
+       checks stopped in both whole runs (top_route_4, top_route_5) on the power
+       table's SRAM entries, which the top's limits have since dropped, and have not run
+       again. The flow's own analysis of top_route_4, with the top's cells alone at the
+       50 um pad patches, reads 5.7% against 2.25%.
    * - DR11
      - With registered shard ports an alert from ``u_shard0`` pays two cycles in each
        of two hops and arrives in 23 cycles, not 21.
@@ -134,8 +145,10 @@ says what is left.
      - A chain input passes from its pin through the hop's merge into the
        ``alert_out`` register, and the bus register feeds L1 directly when the lane
        buffer is empty.
-     - ``test=latency`` (``alert_latency_cycles`` 21 for the worst shard); back-end unit
-       bench (one cycle from ``alert_in_valid`` to ``alert_out_valid``)
+     - ``test=latency`` (``alert_latency_cycles`` 22 for the worst shard in both levels'
+       whole runs, one more than the plan's 21 because the far shards take their entries
+       through the repeater stage); back-end unit bench (one cycle from
+       ``alert_in_valid`` to ``alert_out_valid``)
    * - DR12
      - The port registers see about 400 ps of clock insertion, which counted from an
        ideal edge breaks the 285 ps alert budget.
@@ -143,8 +156,13 @@ says what is left.
      - Port budgets count from the mean arrival at the port registers, the port
        registers stay within 5% of the period of that mean, and the integration
        notes give the insertion at each corner.
-     - Sign-off clocks check and the flat timing run, neither run yet (both need the
-       clock tree)
+     - Sign-off clocks check, which passes at both levels (the shard's whole run on
+       shard_eco_1, the top's timing audit on top_route_4 and its run on the ECO'd top);
+       ``make port-skew`` on the ECO'd layouts (port registers within -9.7 to +10.1 ps of
+       their mean at the top and -8.6 to +13.5 ps in the shard at SS, against 35.7 ps);
+       the insertion at each corner in the integration notes. ``make flat-timing`` on both
+       ECO'd layouts reads setup +2.1 ps and hold -0.5 ps on one descriptor path against
+       another mean (C2).
    * - R1
      - A tick or configuration entry goes to all twelve lanes. With a per-lane credit
        check it can arrive at a lane whose buffer is full.
@@ -186,9 +204,11 @@ says what is left.
        it, and the synchronized acknowledge is delayed by the same two.
      - Murphi ``handshake`` covers the handshake with the added stages, and
        ``handshake_window`` shows the 30 ns window that they cost; ``test=dr5`` and top
-       unit bench ``core_reset``. The two flops are metastability protection, which
-       neither a zero-delay simulation nor the model's atomic clock edges can show.
-       The sign-off crossings check has not run yet.
+       unit bench ``core_reset``. The sign-off crossings check passes at the top (8 of 8
+       items on top_route_4, and again on the ECO'd top, commit d8e1871), but it judges
+       the structure of each listed synchronizer, not the two plain flops behind the
+       flag's. Those are metastability protection, which neither a zero-delay
+       simulation nor the model's atomic clock edges can show, so no run covers them.
    * - R5
      - Both lanes update one word in the same cycle. Treated as a conflict, a flood
        whose source and destination keys share a word (the same key, or two keys of
@@ -200,3 +220,24 @@ says what is left.
      - Murphi ``row_merge``, and ``row_no_merge``, which fails without the merge; sketch
        unit bench ``case5``; ``test=dr1_dr2`` (a same-word flood that must not stall);
        ``test=flood``
+   * - C1
+     - At the workload's 204 mW the shard's static drop is 1.19% on VDD and 1.27% on
+       VSS against its 0.75% share, with core M5 straps at a 5.4 um pitch and 0.12 um
+       macro straps at 2.7 um. About 12 mA a sketch bank climbs from its M4 bars through
+       two-cut V4 vias into two macro straps, and a cell rail beside a bank's halo runs
+       4.9 um to its nearest via stack.
+     - serious
+     - Core M5 straps at a 2.7 um pitch, and macro M5 straps 0.216 um wide at 1.8 um.
+     - The shard's sign-off ir check. A trial run of this grid read 0.57% on VDD and
+       0.53% on VSS (second grid trial, ir check alone). The whole run on the new layout
+       is pending. The trial's global route overflowed on 2,092 gcell edges (97 on
+       shard_route_6), and its detailed route ended with no marker.
+   * - C2
+     - Flat timing of both ECO'd layouts counts the port budgets from the mean arrival of
+       every ``core_clk`` register, shards included. ``desc_data[221]`` into the ingress
+       skid register then reads -0.5 ps of hold at FF, while the top's own sign-off,
+       counting from the top's port registers, passes.
+     - minor
+     - Flat timing counts the port budgets from the mean arrival at the top's own port
+       registers, as the specification does.
+     - ``make flat-timing``, figures pending

@@ -1,146 +1,381 @@
 Amalfi-FCOR integration notes
 =============================
 
-Amalfi-FCOR is placed four times on the chip, once for each 800 Gb/s port, as a 5:1
-strip between that port's parser (north) and the mitigation action table (south). These
-notes give what the chip must provide around each instance. The ports, fields and
-registers are in the Amalfi-FCOR interface document, and the design and its budgets in
-the Amalfi-FCOR specification.
+Amalfi-FCOR is placed four times on the chip, once for each 800 Gb/s port. An instance is
+the hardened top level ``fcor``: a 5:1 strip between its port's parser (north) and the
+mitigation action table (south), with six copies of the hardened shard ``fcor_shard`` in a
+row and the top's own logic in a center region between ``u_shard2`` and ``u_shard3``.
+These notes give what the chip must provide around an instance and what it gets. The
+ports, fields and registers are in the Amalfi-FCOR interface document, and the design and
+its budgets in the Amalfi-FCOR specification.
 
-Hand-off views
---------------
+Figures name their run as the runs table does. Most come from the final layouts: the
+shard after its ECO stage (shard_eco_1 on shard_route_6, with its whole sign-off run at
+commit 5d1a006) and the top after its ECO stage (top_eco_1 on top_route_5, commit
+d8e1871). Neither level is signed off yet, and the README lists what is open.
 
-Each instance is the hardened top level ``fcor``, which contains six copies of the
-hardened shard ``fcor_shard``. The build writes GDS, LEF, Liberty (slow and fast
-corners), the netlist, SPEF and the SDC of each mode for both levels. Every SRAM timing
-figure in them rests on the kit's typical-only macro Liberty with a 10% derate and is an
-estimate.
+Outline and pins
+----------------
+
+The outline is fixed at RTL freeze. The die of ``fcor`` is 1,037.334 x 211.380 um, and
+that of ``fcor_shard`` is 158.868 x 187.380 um. The descriptor and alert pins are spread
+evenly over the center region, which lies inside the middle third of the long edges
+(x = 345.8 to 691.6 um). The shards block M1 to M6 and the top's M7 runs north-south, so
+every west pin stands beside one of the two channels that carry its wires to the center.
+Each signal pin is 0.024 x 0.2 um on one track.
+
+.. list-table:: Pins of ``fcor`` (top_eco_1)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span (um)
+     - Layer
+   * - ``desc_valid``, ``desc_data[319:0]``, ``desc_ready``
+     - north
+     - x = 489.1 to 548.2
+     - M5
+   * - ``alert_valid``, ``alert_data[191:0]``, ``alert_ready``
+     - south
+     - x = 489.1 to 548.2
+     - M5
+   * - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+       ``core_clk``, ``core_rst_n``
+     - west, beside the north channel
+     - y = 199.9 to 210.9
+     - M4
+   * - ``reg_ack``, ``reg_rdata[31:0]``, ``reg_clk``, ``reg_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west, beside the south channel
+     - y = 0.5 to 11.5
+     - M4
+   * - ``VDD``, ``VSS``
+     - over the die
+     - bump patches (see Supply)
+     - M9
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Pins
+     - Supply
+   * - ``fcor_shard``
+     - M2 to M6, M1 for cell pins
+     - M5 on the north and south edges, M4 on the east and west edges
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - ``fcor``
+     - M2 to M7, and over a shard M7 alone, north-south
+     - M5 on the north and south edges, M4 on the west edge
+     - M1 and M2 rails, M5 to M7 straps, M8 and M9 for the supply only, supply pins on M9
+
+The shard's LEF blocks M1 to M6 over its whole die. M8 and M9 carry nothing but the
+supply, so no chip signal may cross an instance.
 
 Clocks
 ------
 
-``core_clk`` (714 ps) and ``reg_clk`` (10 ns) enter on the west edge and are
-asynchronous to each other. ``core_clk`` is carried to the center region and balanced
-there, so the port registers see a long insertion (683 ps at SS, table below). The budgets of
-the descriptor and alert ports (320 ps in, 285 ps out) count from the mean clock arrival
-at the port registers, not from the clock pin. The parser's launching registers and the
-action table's capturing registers must be clocked at that same insertion, within the
-skew that the chip's own budget allows, for those budgets to hold.
-
-The port registers sit within 5% of the period (36 ps) of their mean arrival. The
-insertion is measured at each corner on the routed design and entered in the table
-below; it moves with every new layout of the top, so the chip's clock tree is closed
-against the figures of the released layout.
-
-In the ``shift`` mode both clocks run at 10 ns.
-
-Measured figures
-^^^^^^^^^^^^^^^^
-
-The figures below come from the routed top (run top_route_4 in ``runs/``), timed with
-``make port-skew`` on its extracted parasitics, the shards through their routed views.
-Arrivals lie midway between the early and the late arrival.
-
 .. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - 714 ps (1.4 GHz), 10 ns in shift
+     - everything but the register front end
+     - 21 ps, 8 ps
+   * - ``reg_clk``
+     - 10 ns (100 MHz)
+     - the register front end only
+     - 21 ps, 8 ps
+
+In the functional mode the clocks are asynchronous and need no phase relation. Every
+crossing is a two-flop synchronizer or data held stable under a synchronized handshake,
+bounded to one ``core_clk`` period. In the shift mode both clocks run at 10 ns and must
+be pulsed together from one source, with their edges aligned at the pins, because the
+scan chains pass from ``reg_clk`` flip-flops to ``core_clk`` flip-flops and are timed as
+ordinary paths with their hold checks.
+
+``core_clk`` is carried from the west pin to the center and balanced there with the
+shards' pins, so the port registers see a long insertion. The parser's launching
+registers and the action table's capturing registers must be clocked at that insertion.
+It moves with every layout of the top, so the chip's tree is closed against the figures
+of the released layout. Arrivals below lie midway between the early and the late
+arrival (``make port-skew`` on top_eco_1 and shard_eco_1).
+
+.. list-table:: Clock insertion (ps)
    :header-rows: 1
 
    * - Figure
-     - Slow corner (SS)
-     - Typical corner (TT)
-     - Fast corner (FF)
-   * - ``core_clk`` insertion, mean at the descriptor port registers
-     - 683 ps
-     - 524 ps
-     - 433 ps
-   * - ``core_clk`` insertion, mean at the alert port registers
-     - 685 ps
-     - 524 ps
-     - 433 ps
-   * - Spread of the port registers around their mean
-     - -8.9 to +9.8 ps
-     - -8.3 to +7.2 ps
-     - -8.1 to +6.7 ps
-   * - ``reg_clk`` insertion at the register port registers
-     - 508 ps
-     - 395 ps
-     - 329 ps
-   * - Shard ``core_clk`` insertion from its pin to its port registers
-     - 282 ps
-     - 212 ps
-     - 173 ps
-   * - Hold slack at the descriptor and alert ports
-     - met (sign-off of top_route_4)
-     - met
-     - met
-   * - Static IR drop of the top, per rail (limit 2.25%)
-     - not applicable
-     - not measured by sign-off; the flow's own grid analysis reads 5.7% at SS
-     - not applicable
-   * - Power with the random workload's activity
-     - not applicable
-     - not measured by sign-off (its power table stops it at the top); the shard alone draws 204 mW on the random workload
-     - not applicable
-   * - Die size
-     - 1,037.334 x 211.380 um
-     - 1,037.334 x 211.380 um
-     - 1,037.334 x 211.380 um
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean at the 606 descriptor port registers
+     - 682.6
+     - 523.2
+     - 432.9
+   * - ``core_clk``, mean at the 966 alert port registers
+     - 683.7
+     - 523.7
+     - 432.9
+   * - ``core_clk``, spread of all 1,575 port registers around their mean (limit 35.7)
+     - -9.7 to +10.1
+     - -8.8 to +7.8
+     - -8.5 to +7.3
+   * - ``reg_clk``, mean at the 87 register port registers
+     - 505.8
+     - 393.1
+     - 328.2
+   * - ``reg_clk``, spread around that mean
+     - -7.6 to +6.3
+     - -8.7 to +3.1
+     - -8.8 to +1.6
+   * - Shard ``core_clk`` pin to its port registers, mean and spread
+     - 281.6, -8.6 to +13.5
+     - 212.1, -7.1 to +11.3
+     - 172.5, -6.9 to +13.8
 
-Port timing
------------
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from a clock edge at the mean arrival
+at the top's own port registers (the insertion above), not from the clock pin. The
+minimum delay outside is 0 for every port, so the neighbour's launch must not come before
+that edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Ports
      - Clock
-     - Budget at the block
-     - Edge
+     - Outside the block, ``func``
+     - Outside the block, ``shift``
    * - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out
      - ``core_clk``
-     - 320 ps input delay, ``desc_ready`` from a register gated by the reset
-       synchronizer
-     - north, over the center region
+     - 320 ps
+     - 5 ns
    * - ``alert_valid``, ``alert_data`` out, ``alert_ready`` in
      - ``core_clk``
-     - 285 ps output delay, ``alert_data`` from a register, ``alert_valid`` from a
-       register gated by the reset synchronizer
-     - south, over the center region
+     - 285 ps
+     - 5 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``,
        ``reg_rdata`` out
      - ``reg_clk``
-     - 5 ns each way
-     - west
-   * - ``core_rst_n``, ``reg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-     - see Resets and Test
-     -
-     - west
+     - 5 ns
+     - 5 ns
+   * - ``scan_in`` in, ``scan_out`` out
+     - ``core_clk``
+     - 72 ps (10%, no data in this mode)
+     - 5 ns
+   * - ``test_mode``, ``scan_en``
+     - static
+     - 0
+     - 1
+   * - ``core_rst_n``, ``reg_rst_n``
+     - asynchronous
+     - see Resets
+     - held at 1
 
-``desc_ready`` and ``alert_valid`` fall combinationally when ``core_rst_n`` asserts
-(through the reset synchronizer's asynchronous clear), and ``reg_ack`` falls when
-``reg_rst_n`` asserts. Those paths start at the reset pins, not at a clock.
+The ECO'd top meets setup and hold at every port in both modes and at every corner (worst
+setup +5.7 ps at SS and hold +5.1 ps at FF, top_eco_1, commit d8e1871). ``desc_ready`` and
+``alert_valid`` also fall straight from the assertion of ``core_rst_n``, and ``reg_ack``
+from that of ``reg_rst_n``. Those paths start at the reset pins.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released synchronously to
-their own clock by the chip's reset controller. Each reset must stay low for at least:
+Both resets are active low and asserted asynchronously. Each is synchronized inside the
+block in its own domain (released on the second edge of its clock), so the chip's reset
+controller need not align the release with a clock. Both clocks must run while either
+reset is low, because each minimum length counts edges of both. At 714 ps, 64 cycles are
+45.7 ns, so 50 ns governs both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Reset
+     - Minimum length
+     - A reset of this domain alone
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles and 5 ``reg_clk`` cycles (50 ns), whichever is longer
+     - Every core register returns to its reset value (seeds, thresholds, epoch length,
+       contexts, queues, credits and counters), the key tables are emptied, and the
+       sweep engine clears the sketch. ``desc_ready`` and ``alert_valid`` fall at once.
+       The first descriptor can be accepted in cycle 74 after the release. A register
+       request that is pending at the assertion, or arrives during the reset, is held
+       and performed after it, and ``reg_ack`` rises only then. A request whose
+       acknowledge the front end had already seen (a reset less than 30 ns before
+       ``reg_ack`` rises) completes, and its effect is lost with the other core
+       registers.
+   * - ``reg_rst_n``
+     - 5 ``reg_clk`` cycles (50 ns) and 64 ``core_clk`` cycles
+     - The register front end clears and ``reg_ack`` falls at once. A pending request is
+       abandoned and the host must issue it again. A write that the core had already
+       performed stays performed. Descriptor and alert traffic go on.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop except the six reset synchronizer stages. There are
+eight chains. Chain i runs from ``scan_in[i]`` through chain i of ``u_shard0``,
+``u_shard1``, ``u_shard2``, ``u_shard5``, ``u_shard4`` and ``u_shard3``, then through the
+top's own flip-flops to ``scan_out[i]``, and is non-inverting from port to port. The
+lengths come from the chain DEFs of the final layouts (the ECO stages change no chain).
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Minimum length
-   * - ``core_rst_n``
-     - 64 ``core_clk`` cycles and 50 ns (5 ``reg_clk`` cycles), whichever is longer
-   * - ``reg_rst_n``
-     - 50 ns (5 ``reg_clk`` cycles) and 64 ``core_clk`` cycles
+   * - Segment
+     - Flip-flops per chain
+     - Layout
+   * - One shard
+     - 2,518 (20,144 in all)
+     - shard_route_6
+   * - The top's own
+     - 1,517 or 1,518 (12,142 in all)
+     - top_route_5
+   * - Port to port
+     - 16,625 or 16,626
+     - both
 
-Either reset may be applied alone, at any time, also in mid-traffic. After a core reset
-``desc_ready`` stays low for about 74 cycles while the shards clear their sketches, and
-every core register is back at its reset value. A register request pending across a core
-reset is performed after the reset, and ``reg_ack`` then rises as usual. After a register
-reset alone, a request that was pending is abandoned, and the host must issue it again.
+To shift, the tester holds ``test_mode`` and ``scan_en`` high and both resets high for the
+whole load and unload, and pulses both clocks together at 10 ns (100 MHz). A full load
+takes 16,626 cycles, or about 166 us. In test mode the reset pins bypass their
+synchronizers and every clock gate's test enable is on. The constraints hold two modes,
+``func`` and ``shift``, and no separate capture mode.
+
+Supply
+------
+
+One domain, VDD and VSS, enters through bumps that land on M9 patches over the die. The
+block has no other supply pin. The static drop limit of 3% per rail is shared between the
+levels, because their drops add: 0.75% inside a shard and 2.25% at the top.
+
+The shard's grid is being redesigned in this round, and its new grid is:
+
+.. list-table:: Shard grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - rails 0.018 um wide on the cell rows (0.54 um pitch)
+   * - M5
+     - 0.12 um wide at a 2.7 um pitch, VDD and VSS 0.072 um apart
+   * - M5 over each macro (1 um halo)
+     - 0.216 um wide at a 1.8 um pitch, landing on every M4 supply bar of the macro
+   * - M6
+     - 0.288 um wide at a 5.4 um pitch, the supply pins
+
+.. note::
+
+   The top's grid and bump pitch are being redesigned as well. The figures of this
+   paragraph are those of the current layout (top_route_5, unchanged by top_eco_1,
+   commit d8e1871) and will be replaced. Bumps stand on a 50 um pitch in both
+   directions, in four rows centred at y = 30.6, 80.6, 130.6 and 180.6 um, VSS in
+   columns at x = 16.9 + 50n um (21 a row) and VDD in columns at x = 41.9 + 50n um
+   (20 a row), 84 VSS and 80 VDD bumps in all. Each bump is an M9 patch of about
+   13 x 16 um, three 1.8 um fingers at a 5.6 um pitch, and M9 carries nothing else.
+   The M8 straps are 1.6 um wide at a 10.8 um pitch for each rail, VDD and VSS
+   5.4 um apart, and the M7 straps (0.544 um at 5.4 um) cross every M6 supply pin of
+   the shards.
+
+.. list-table:: Power
+   :header-rows: 1
+
+   * - Level
+     - Workload
+     - Power
+     - Run
+   * - ``fcor_shard``
+     - random mix (``test=workload``), TT, ``func``
+     - 203.9 mW, of which the 19 SRAMs 164.1 mW
+     - the shard's whole sign-off run on shard_eco_1, commit 5d1a006
+   * - ``fcor_shard``
+     - single-destination flood
+     - not measured (sign-off's power check reads the random mix only)
+     -
+   * - ``fcor``, its own cells
+     - none (vectorless), SS
+     - 107 mW from the flow's own analysis (sign-off's power check stopped on the SRAM
+       power table)
+     - top_route_4
+   * - One instance
+     -
+     - about 1.33 W (estimate: six shards at 203.9 mW and the top's 107 mW)
+     -
+
+.. list-table:: Static drop against each level's share
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop, VDD / VSS
+     - Run
+   * - ``fcor_shard``, grid of its final layout (core M5 at 5.4 um, macro M5 0.12 um
+       at 2.7 um)
+     - 0.75%
+     - 1.19% / 1.27% (over the share)
+     - the shard's whole sign-off run on shard_eco_1, commit 5d1a006
+   * - ``fcor_shard``, the new grid above
+     - 0.75%
+     - 0.57% / 0.53%
+     - sign-off's ir check alone on a trial layout of that grid (the second grid trial,
+       committed as 269a07b). The whole run on the new layout is pending.
+   * - ``fcor``, current grid
+     - 2.25%
+     - 5.7% on both rails from the flow's own analysis at SS, with the top's 107 mW fed
+       at the bump patches and the shards left out (not measured by sign-off)
+     - top_route_4
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels from their final layouts (after
+the ECO stages) into ``build/views/fcor_shard/`` and ``build/views/fcor/``, so both levels
+must first be built through ``make eco-top`` (the README, section Building).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``fcor_shard``
+     - ``fcor``
+   * - GDS
+     - the final layout
+     - the final layout with the six shards merged
+   * - LEF
+     - abstract, M1 to M6 blocked over the die
+     - abstract
+   * - Liberty
+     - slow (SS), typical (TT) and fast (FF)
+     - slow, typical and fast, each with the shard's view of its corner
+   * - Netlist
+     - the final netlist
+     - the final netlist, with the shards as ``fcor_shard`` instances
+   * - SPEF
+     - slow, typical and fast
+     - slow, typical and fast
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+Each Liberty view is written in a session with only its own corner loaded, because with
+several corners loaded every view takes the slow corner's clock to output, which would
+hide hold at the next level. It is written from the functional SDC without the clock
+port's driving cell, which the model would otherwise count into every arc. The Liberty
+views carry timing only, with no power groups, so a power or drop analysis of the chip
+must take each level's power from the figures under Supply.
+
+The SRAMs have a typical-only Liberty model, which the slow and fast corners take with a
+10% derate. Every figure that rests on it is an estimate: SRAM timing inside the shard
+(the rebank record), the power (the SRAMs draw 164 mW of the shard's 204 mW) and the
+static drop computed from that power. The port paths of both levels begin and end at
+flip-flops, so the arcs of the Liberty views hold no SRAM arc.
 
 Register programming
 --------------------
@@ -155,9 +390,9 @@ A typical bring-up after a core reset:
 #. Write ``THRESHOLD``, ``SYN_MIN``, ``EMPTY_MIN`` and ``WINDOW_LEN``. Each write sends
    all four values to the shards as one configuration entry, which costs one descriptor
    slot.
-#. Write ``EPOCH_LEN``. The timer loads it only at its next expiry, and the first
-   expiry after a core reset comes 65,541 cycles (about 46.8 us) after the reset, with
-   the reset length of 65,536 cycles. A value below 256 is stored as 256.
+#. Write ``EPOCH_LEN``. The timer loads it only at its next expiry, and the first expiry
+   after a core reset comes in cycle 65,541 (about 46.8 us) with the reset length of
+   65,536 cycles. A value below 256 is stored as 256.
 #. Start traffic. ``ACCEPTED``, ``EPOCHS`` and ``ALERTS`` count from the reset, and the
    shard registers give the conflict and sweep stall cycles, lookups, promotions,
    alerts and drops of each shard.
@@ -173,20 +408,12 @@ What the neighbours must provide
   descriptor is not accepted, and treats a descriptor as taken only in a cycle in which
   ``desc_ready`` is high. ``desc_ready`` may fall at any time.
 * The action table takes an alert in a cycle with ``alert_valid`` and ``alert_ready``
-  high, from registers clocked at the insertion above. It may hold ``alert_ready`` low
+  high, into registers clocked at the insertion above. It may hold ``alert_ready`` low
   for any time. Alerts are then queued in the shards and, once a shard's queue is full,
   dropped and counted in that shard's ``DROPS``.
-* The register host follows the four-phase handshake on ``reg_clk``, with address,
-  data and ``reg_write`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``,
-  and raises a new request only after ``reg_ack`` has fallen.
-* The chip's power grid brings both supplies on M8 and M9 through bumps over the die,
-  at the pitch that the block's power plan states. The block uses M1 to M7 for signals
-  and leaves M8 and M9 to the supply. Its static IR drop stays inside 2.25% at the top
-  level and 0.75% inside each shard, with the macros at 1.1 mW (64x64) and 2.4 mW
-  (64x256).
-* In test mode the chip drives ``test_mode`` high, shifts the eight scan chains through
-  ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en`` high, and clocks both clocks at
-  10 ns. The reset synchronizers are bypassed then, so the reset pins act directly. Chain
-  i runs from ``scan_in[i]`` through chain i of ``u_shard0``, ``u_shard1``, ``u_shard2``,
-  ``u_shard5``, ``u_shard4`` and ``u_shard3``, then through the top's own flops to
-  ``scan_out[i]``, and is non-inverting from port to port.
+* The register host follows the four-phase handshake on ``reg_clk``, with address, data
+  and ``reg_write`` stable from the rise of ``reg_req`` to the rise of ``reg_ack``, and
+  raises a new request only after ``reg_ack`` has fallen.
+* The chip lands a bump on every M9 patch of the top. The block's 3% counts from ideal
+  supplies at the bumps, so the drop ahead of them is the chip's own budget.
+* The tester shifts as Scan describes.
