@@ -712,8 +712,9 @@ level's own placeable area (the center region for the top), starting at 63%.
 Power comes in on M8 and M9 from bumps over the die. Each bump is modeled as its pad's
 patch of M9, at a pitch that the power plan derives, never as the whole strap. M7
 straps over the shards land on the shards' M6 supply pins. Inside a shard, M1 and M2
-rails feed M5 and M6 straps at a 5.4 um pitch, and each macro gets its own M5 straps
-at 2.7 um, dense enough to tap every M4 supply bar. The static IR-drop limit of 3% per
+rails feed M5 straps at a 2.7 um pitch and M6 straps at 5.4 um, and each macro gets its
+own M5 straps, 0.216 um wide at 1.8 um, dense enough to tap every M4 supply bar. The
+section IR drop derives these pitches. The static IR-drop limit of 3% per
 rail is split as 0.75% inside a shard and 2.25% at the top, because the drops of the
 levels add (DR10).
 
@@ -959,28 +960,51 @@ traffic.
 IR drop
 ^^^^^^^
 
-A shard's macros draw 18 x 1.1 + 2.4 = 22.2 mW. The plan spread that over a shard of
-0.0201 mm2 (1.10 W/mm2), and the shard of the first synthesis is 153.7 x 180.9 um, or
-0.0278 mm2 (0.80 W/mm2). With the plan's estimate of about 0.8 W/mm2 for the logic, a
-shard runs at about 1.6 W/mm2 and 44 mW (estimate). The six shards and the top draw about
-280 mW, or 440 mA at 0.63 V (estimate). The power check on the routed design replaces
-these figures.
+The plan sized the grid for about 1.6 W/mm2 in a shard (22.2 mW of SRAMs at the power
+table's figures and about 0.8 W/mm2 of logic). The shard's whole sign-off run on its
+ECO'd layout (shard_eco_1) measured 203.9 mW at the workload over 0.0298 mm2, or
+6.9 W/mm2, about four times the plan. Of that, the 19 SRAMs draw 164 mW: besides the
+power table's 1.1 mW, the macro Liberty charges the clock-pin energy of both ports of
+every bank in every cycle, 8.8 mW a sketch bank in all. The grid is derived from the
+measured figure. The top draws 1,237 mW (six shards at their own run's 203.9 mW and
+13.9 mW of the top's cells, from the top's power check on top_eco_1), 5.6 W/mm2 over
+its die, or 1.77 A a rail at 0.7 V.
+
+The upper layers of the kit have about 0.36 ohm a square, so a strap's share of its
+layer sets the grid's resistance. M8 and M9 carry nothing but the supply and the kit
+caps both at 2 um, with 1 um between long edges, so 1.8 um straps at 2.8 um are the
+densest they can be. M8 alternates VDD and VSS at that pitch, 32% of the layer for
+each rail (1.1 ohm a square across the strip). On M9 each column of bumps gets six
+such fingers of its rail, which run the full height (22% of the layer, 1.6 ohm a
+square). The bumps of one rail stand 50 um apart in rows and columns, with the other
+rail's columns halfway between, 80 VDD and 84 VSS bumps in four rows. Each bump draws
+about 22 mA. On a sheet of about 1.3 ohm a square fed at 16 um pads on a 50 um grid,
+the spread from the pads costs some 0.2 x J x p^2 x R = 0.2 x 8.1 A/mm2 x 2,500 um2 x
+1.3 ohm = 5.3 mV, or 0.75% (estimate), and a 70 um pitch would double it. The rest of
+the top's 2.25% share is left for M7 and the top's own rows.
+
+The top's own rows draw about as much per area as a shard's, so they get the shard's
+pitches: M5 at 2.7 um and M6 at 5.4 um, where the first layout had 10.8 um on both.
+Inside the shard, the first layout's M5 straps at 5.4 um left a cell's M2 rail up to
+4.9 um from its nearest via stack beside a bank's halo, and the banks' own supply
+nodes fed through 0.12 um macro straps; at 2.7 um for the core and 0.216 um at 1.8 um
+over the macros, the shard read 0.57% on VDD and 0.53% on VSS in a trial layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Budget
-     - Estimate
+     - First layout
+     - Present grid
    * - Shard
-     - 0.75% (4.7 mV)
-     - Left to the first shard power-grid run, which gives the drop from the M6 supply
-       pins to the rails
+     - 0.75% (5.3 mV at 0.7 V)
+     - 1.19% VDD, 1.27% VSS (shard_eco_1, sign-off)
+     - 0.57% VDD, 0.53% VSS (grid trial 2, sign-off's ir check)
    * - Top
-     - 2.25% (14.2 mV)
-     - 1.69% per W/mm2 with single-point bumps at 50 um pitch gives 2.7% at 1.6 W/mm2, so
-       the pad patches and the bump pitch must bring the coefficient below 1.41% per
-       W/mm2 (estimate)
+     - 2.25% (15.8 mV at 0.7 V)
+     - 6.24% VDD, 7.72% VSS (top_eco_1, sign-off)
+     - 1.68% VDD, 1.67% VSS (make grid-drop on the first layout's placement, estimate)
 
 Verification
 ------------
