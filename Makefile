@@ -463,11 +463,14 @@ flat-timing:
 	$(call flat_timing,fast,FF,$(SHARD_FINAL).spef,$(TIMING_DIR)/flat_fast.txt) || status=1; \
 	tail -q -n 1 $(TIMING_DIR)/flat_slow.txt.log $(TIMING_DIR)/flat_fast.txt.log; exit $$status
 
-# The check must refuse a top whose shard copies have no parasitics.
+# The check must refuse a top whose shard copies have no parasitics, and the routed top with
+# its port budgets counted from the clock's edge at the source instead of its port registers.
 test-flat-timing:
 	mkdir -p $(TIMING_DIR)
 	! $(call flat_timing,slow,SS,tests/cases/shard_without_nets.spef,$(TIMING_DIR)/flat_without_shard_nets.txt)
 	grep 'loaded drivers without parasitics' $(TIMING_DIR)/flat_without_shard_nets.txt.log
+	! FLAT_PORT_REFERENCE=source $(call flat_timing,fast,FF,$(SHARD_FINAL).spef,$(TIMING_DIR)/flat_from_clock_source.txt)
+	grep -E '^  top inputs +[0-9]+ +[1-9][0-9]* ' $(TIMING_DIR)/flat_from_clock_source.txt
 
 # $(call port_skew,LEVEL,CORNER,EXTRA_LIBERTY)
 FINAL_fcor_shard = $(SHARD_FINAL)
@@ -518,6 +521,107 @@ test-rebank-record:
 	    REBANK_SDC=flow/sdc/fcor_shard_func.sdc REBANK_RECORD=$(TIMING_DIR)/rebank_missing_bank.txt FLOW_HOME=$(FLOW_HOME) \
 	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/rebank_record.tcl > $(TIMING_DIR)/rebank_missing_bank.log 2>&1
 	grep 'fakeregfile_64x64: 17 found, 18 in the specification' $(TIMING_DIR)/rebank_missing_bank.txt
+
+# hand-off views of both levels
+# Each level's views come from its final database: the GDS (the top's with the six shards'
+# layouts in it, which the check confirms), the LEF abstract, a Liberty view and a SPEF of
+# each corner, the final netlist and the SDC of each mode. The SPEF is extracted from the
+# final DEF with the flow's extraction rules, as the ECO stage extracts. ASAP7's rules hold
+# a single model, so the three corners' extractions are the same. Each Liberty view is
+# written in a session of its own from its corner's SPEF, the top's with the shard's view of
+# the same corner.
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_EXTRACT_SHELL ?= openroad -no_splash
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_BLOCK_LEF_fcor := $(VIEWS)/fcor_shard/fcor_shard.lef
+VIEW_BLOCK_LIB_fcor := $(VIEWS)/fcor_shard/fcor_shard_%.lib
+VIEW_GDS_CHECK_fcor = $(PYTHON) scripts/check_view_gds.py --gds $@ --top fcor --block fcor_shard --copies 6 \
+    --block-gds $(VIEWS)/fcor_shard/fcor_shard.gds
+
+.PHONY: views check-views test-check-views
+views: $(call view_files,fcor_shard) $(call view_files,fcor)
+
+# $(call view_rules,LEVEL)
+define view_rules
+$(VIEWS)/$(1)/$(1).gds: $(call final_results,$(1))/6_final.gds $(if $(VIEW_GDS_CHECK_$(1)),$(VIEWS)/fcor_shard/fcor_shard.gds)
+	mkdir -p $$(@D)
+	cp $$< $$@.part
+	mv $$@.part $$@
+	$(if $(VIEW_GDS_CHECK_$(1)),$$(VIEW_GDS_CHECK_$(1)) || { rm -f $$@; exit 1; })
+
+$(VIEWS)/$(1)/$(1).lef: $(call final_results,$(1))/6_final.odb flow/scripts/shard_views.tcl
+	mkdir -p $$(@D)
+	VIEW_KIND=lef VIEW_DIR=$$(@D) VIEW_ODB=$$< VIEW_LIBS='' \
+	    $$(PNR_SHELL) -threads $$(PNR_THREADS) -exit flow/scripts/shard_views.tcl > $$@.log 2>&1
+
+$(VIEWS)/$(1)/$(1).v: $(call final_results,$(1))/6_final.odb flow/scripts/odb_to_verilog.tcl
+	mkdir -p $$(@D)
+	STAGE_ODB=$$< STAGE_VERILOG=$$@ $$(PNR_SHELL) -threads $$(PNR_THREADS) -exit flow/scripts/odb_to_verilog.tcl > $$@.log 2>&1
+
+$(VIEWS)/$(1)/$(1)_%.spef: $(call final_results,$(1))/6_final.def flow/scripts/eco.tcl $(VIEW_BLOCK_LEF_$(1))
+	mkdir -p $$(@D)
+	ECO_EXTRACT_DEF=$$< ECO_EXTRACT_SPEF=$$@.part ECO_LEFS='$$(SYNTH_LEFS) $(VIEW_BLOCK_LEF_$(1))' \
+	    RCX_RULES=$$(ASAP7)/rcx_patterns.rules \
+	    $$(VIEW_EXTRACT_SHELL) -threads $$(PNR_THREADS) -exit flow/scripts/eco.tcl > $$@.log 2>&1
+	mv $$@.part $$@
+
+$(VIEWS)/$(1)/$(1)_%.lib: $(call final_results,$(1))/6_final.odb $(VIEWS)/$(1)/$(1)_%.spef flow/scripts/shard_views.tcl \
+        flow/sdc/$(1)_func.sdc $(KIT_DIR)/macros.json $(VIEW_BLOCK_LIB_$(1))
+	mkdir -p $$(@D)
+	VIEW_KIND=lib VIEW_CORNER=$$* VIEW_DIR=$$(@D) VIEW_ODB=$$< VIEW_SPEF=$(VIEWS)/$(1)/$(1)_$$*.spef \
+	    VIEW_SDC=flow/sdc/$(1)_func.sdc VIEW_LIBS='$$(call view_libs,$$(VIEW_CORNER_$$*)) $(subst %,$$*,$(VIEW_BLOCK_LIB_$(1)))' \
+	    FLOW_HOME=$$(FLOW_HOME) $$(PNR_SHELL) -threads $$(PNR_THREADS) -exit flow/scripts/shard_views.tcl > $$@.log 2>&1
+
+$(VIEWS)/$(1)/$(1)_%.sdc: flow/sdc/$(1)_%.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call view_rules,fcor_shard))
+$(eval $(call view_rules,fcor))
+
+# interface timing through the shard's view against its netlist
+# The top is timed at each corner with its shard copies linked through the shard's Liberty
+# view and again as the shard's netlist with its SPEF under each copy. The worst slack into
+# and out of each copy, and through each of its input pins, must agree within
+# VIEW_SLACK_TOLERANCE (ps). The view reads its tables between index points, at a pin slew
+# a few ps off the netlist's (at SS under 1 ps each, with 0.15 ps of setup per ps of slew),
+# and it lumps the shard's side of a boundary net into the pin's capacitance, which the
+# top's driver then sees unshielded by the wire: with the port buffer at the pin (2 fF or
+# less behind a BUFx2, 3.2 ps/fF at SS) that is 1 to 2 ps. The tolerance is their sum.
+VIEW_SLACK_TOLERANCE ?= 3
+VIEW_CHECK := $(VIEWS)/check
+
+# $(call interface_slack,CORNER,SHARD_KIND,SHARD_LIBERTY,TABLE)
+interface_slack = INTERFACE_CORNER=$(1) INTERFACE_SHARD=$(2) INTERFACE_LIBS='$(call view_libs,$(VIEW_CORNER_$(1)))' \
+    INTERFACE_SHARD_LIB=$(3) INTERFACE_SHARD_NETLIST=$(VIEWS)/fcor_shard/fcor_shard.v \
+    INTERFACE_SHARD_SPEF=$(VIEWS)/fcor_shard/fcor_shard_$(1).spef INTERFACE_TOP_NETLIST=$(VIEWS)/fcor/fcor.v \
+    INTERFACE_TOP_SPEF=$(VIEWS)/fcor/fcor_$(1).spef INTERFACE_SDC=flow/sdc/fcor_func.sdc INTERFACE_TABLE=$(4) \
+    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/interface_slack.tcl > $(4).log 2>&1
+VIEW_CHECK_INPUTS := $(VIEWS)/fcor_shard/fcor_shard.v $(VIEWS)/fcor/fcor.v flow/scripts/interface_slack.tcl \
+    flow/scripts/port_registers.tcl flow/sdc/fcor_func.sdc
+
+$(VIEW_CHECK)/interface_%_view.txt: $(VIEWS)/fcor_shard/fcor_shard_%.lib $(VIEWS)/fcor/fcor_%.spef $(VIEW_CHECK_INPUTS)
+	mkdir -p $(@D)
+	$(call interface_slack,$*,view,$<,$@)
+
+$(VIEW_CHECK)/interface_%_netlist.txt: $(VIEWS)/fcor_shard/fcor_shard_%.spef $(VIEWS)/fcor/fcor_%.spef $(VIEW_CHECK_INPUTS)
+	mkdir -p $(@D)
+	$(call interface_slack,$*,netlist,,$@)
+
+check-views: $(addprefix $(VIEW_CHECK)/interface_,slow_view.txt slow_netlist.txt fast_view.txt fast_netlist.txt)
+	$(PYTHON) scripts/compare_interface_slack.py --tolerance $(VIEW_SLACK_TOLERANCE) --report $(VIEW_CHECK)/interface_slack.txt \
+	    --pair slow $(VIEW_CHECK)/interface_slow_view.txt $(VIEW_CHECK)/interface_slow_netlist.txt \
+	    --pair fast $(VIEW_CHECK)/interface_fast_view.txt $(VIEW_CHECK)/interface_fast_netlist.txt
+
+# The check must refuse the shard's fast view in place of its slow one.
+test-check-views: $(VIEWS)/fcor_shard/fcor_shard_fast.lib $(VIEW_CHECK)/interface_slow_netlist.txt
+	$(call interface_slack,slow,view,$(VIEWS)/fcor_shard/fcor_shard_fast.lib,$(VIEW_CHECK)/interface_slow_wrong_view.txt)
+	! $(PYTHON) scripts/compare_interface_slack.py --tolerance $(VIEW_SLACK_TOLERANCE) \
+	    --report $(VIEW_CHECK)/interface_slack_wrong_view.txt \
+	    --pair slow $(VIEW_CHECK)/interface_slow_wrong_view.txt $(VIEW_CHECK)/interface_slow_netlist.txt
+	grep '^FAIL  slow setup' $(VIEW_CHECK)/interface_slack_wrong_view.txt
 
 check: check-withdrawn test-withdrawn test-cell-mix test-floorplan check-floorplan test-utilization test-channels test-cell-mix-def test-top-floorplan
 	signoff run signoff/fcor_shard.toml --only lock,design --out $(BUILD)/signoff-check/fcor_shard

@@ -36,33 +36,11 @@ if {[info exists ::env(PORT_SKEW_SPEF)] && $::env(PORT_SKEW_SPEF) ne ""} {
     error "port_skew: give PORT_SKEW_SPEF, or PORT_SKEW_ESTIMATE=placement"
 }
 
-# A driver with no load has no wire to extract, and a tie cell's net is never timed.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set missing 0
-foreach line [lrange [split $annotation "\n"] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
-        error "port_skew: cannot find the unannotated driver '$name'"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-        continue
-    }
-    set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] && ![llength [get_pins -quiet -of_objects $cell -filter "direction == input"]]} {
-        continue
-    }
-    incr missing
-}
-if {$missing} {
-    error "port_skew: $missing loaded drivers have no parasitics"
+# A driver with no load or a tie cell needs no parasitics; every other driver does.
+source [file join [file dirname [info script]] port_registers.tcl]
+set missing [unannotated_drivers]
+if {[dict size $missing]} {
+    error "port_skew: loaded drivers without parasitics: $missing"
 }
 
 # constraints against the built tree
@@ -72,47 +50,7 @@ read_sdc $::env(PORT_SKEW_SDC)
 set_propagated_clock [all_clocks]
 
 # port registers
-# A port register is the register at the far end of a path from an input with an input
-# delay, or to an output with an output delay. Paths that start or end unclocked (the
-# reset ports' bounds) are left out, and so are macros and the shard copies at the top.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-set inputs [lmap port [all_inputs] {
-    if {[get_full_name $port] in $clock_ports} continue
-    set port
-}]
-set from_inputs [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-set to_outputs [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-
-set registers [dict create]
-foreach path $from_inputs {
-    set pin [get_property $path endpoint_clock_pin]
-    if {![llength [get_property $path startpoint_clock]] || ![llength $pin]
-        || [get_property [get_cells -of_objects $pin] is_macro]} {
-        continue
-    }
-    set port [get_full_name [get_property $path startpoint]]
-    dict set registers [get_full_name $pin] [list $pin [get_name [get_property $path endpoint_clock]] [lindex [split $port _] 0]]
-}
-foreach path $to_outputs {
-    if {![llength [get_property $path startpoint_clock]] || ![llength [get_property $path endpoint_clock]]} {
-        continue
-    }
-    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {![llength $cell] || [get_property $cell is_macro]} {
-        continue
-    }
-    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
-    if {[llength $pin] != 1} {
-        continue
-    }
-    set port [get_full_name [get_property $path endpoint]]
-    dict set registers [get_full_name $pin] [list $pin [get_name [get_property $path startpoint_clock]] [lindex [split $port _] 0]]
-}
+set registers [port_registers]
 if {![dict size $registers]} {
     error "port_skew: no register on a port path of $design"
 }

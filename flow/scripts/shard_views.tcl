@@ -1,7 +1,8 @@
-# Shard views for the top: the LEF abstract, or the Liberty view of one corner
+# Views of a hardened level (the shard for the top, or the top for the chip): the LEF
+# abstract, or the Liberty view of one corner
 #
 # Each corner is written in a session of its own. With several corners loaded, every
-# view takes the slow corner's clock to output, which would hide hold at the top.
+# view takes the slow corner's clock to output, which would hide hold at the level above.
 
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
@@ -10,20 +11,22 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+set design [[ord::get_db_block] getName]
 
 # abstract
-# Every layer the shard uses (M1 to M6) is blocked over the whole die, so the top routes
-# over it on M7 alone. The pins stay open at the edges.
+# Every layer the level uses (M1 to M6 in the shard) is blocked over the whole die, so the
+# level above routes over it on the next layer alone. The pins stay open at the edges.
 if {$::env(VIEW_KIND) eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/fcor_shard.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
     exit
 }
+set corner $::env(VIEW_CORNER)
 
 # constraints
 # The view is written from the functional SDC without its set_driving_cell lines,
 # because the model would otherwise count the clock port's driving cell into every arc.
 set source [open $::env(VIEW_SDC)]
-set view_sdc $view_dir/fcor_shard_views.sdc
+set view_sdc $view_dir/${design}_${corner}_views.sdc
 set sdc [open $view_sdc w]
 puts $sdc "# Written by flow/scripts/shard_views.tcl from [file tail $::env(VIEW_SDC)], without set_driving_cell"
 foreach line [split [read $source] "\n"] {
@@ -34,7 +37,7 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $sdc
 # parasitics
-# A routed shard brings its extracted parasitics and its clock tree, so the port delays
+# A routed level brings its extracted parasitics and its clock tree, so the port delays
 # count from the tree's mean arrival; a placed one is estimated with ideal clocks.
 if {$::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
@@ -47,6 +50,5 @@ if {$::env(VIEW_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-set corner $::env(VIEW_CORNER)
-report_checks -path_delay min_max -format end > $view_dir/fcor_shard_$corner.checks.txt
-write_timing_model -library_name fcor_shard_$corner -cell_name fcor_shard $view_dir/fcor_shard_$corner.lib
+report_checks -path_delay min_max -format end > $view_dir/${design}_$corner.checks.txt
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
