@@ -119,18 +119,18 @@ route-shard: grt-shard
 final-shard: route-shard
 	$(call ORFS,fcor_shard) finish
 
-# ECO on each routed level: the last setup and hold misses at the port registers (and, in the
-# shard, port buffers), routed again and finished as the flow variant eco.
+# ECO on each routed level: the last setup and hold misses at the port registers (and the
+# port buffers), routed again and finished as the flow variant eco.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 4.5
 ECO_TARGET ?= 3
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 4
 
-# $(call eco_stage,LEVEL,PORT_BUFFERS,EXTRA_LEFS,SLOW_LIB,TYPICAL_LIB,FAST_LIB)
+# $(call eco_stage,LEVEL,PORT_BUFFERS,EXTRA_LEFS,SLOW_LIB,TYPICAL_LIB,FAST_LIB,SKEW_REGISTERS)
 define eco_stage
 	mkdir -p $(call final_results,$(1)) $(CURDIR)/$(BUILD)/$(1)/logs/asap7/$(1)/eco $(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/eco
 	ECO_SOURCE=$(call orfs_results,$(1)) ECO_RESULTS=$(call final_results,$(1)) \
-	    ECO_REPORTS=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/eco ECO_PORT_BUFFERS=$(2) \
+	    ECO_REPORTS=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/eco ECO_PORT_BUFFERS=$(2) ECO_SKEW_REGISTERS='$(7)' \
 	    ECO_SLOW_LIBS='$(call view_libs,SS) $(4)' ECO_TYPICAL_LIBS='$(call view_libs,TT) $(5)' \
 	    ECO_FAST_LIBS='$(call view_libs,FF) $(6)' \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
@@ -166,8 +166,10 @@ route-top: grt-top
 	$(call ORFS,fcor) route
 final-top: route-top
 	$(call ORFS,fcor) finish
+# At the top, the alert output registers that alert_ready's fan-out still leaves late may take
+# their clock a little later.
 eco-top: final-top
-	$(call eco_stage,fcor,0,$(VIEW_DIR)/fcor_shard.lef,$(VIEW_DIR)/fcor_shard_slow.lib,$(VIEW_DIR)/fcor_shard_typical.lib,$(VIEW_DIR)/fcor_shard_fast.lib)
+	$(call eco_stage,fcor,1,$(VIEW_DIR)/fcor_shard.lef,$(VIEW_DIR)/fcor_shard_slow.lib,$(VIEW_DIR)/fcor_shard_typical.lib,$(VIEW_DIR)/fcor_shard_fast.lib,u_alert_out.*)
 
 # placement reports of the top at SS, and its picture
 TOP_RESULTS = $(call orfs_results,fcor)

@@ -166,6 +166,35 @@ proc hold_slack {args} {
   return $worst
 }
 
+# skew buffers: the worst setup into a group of registers, and the worst of their hold and of
+# the paths that they launch
+# The candidates run from the fastest; the cap keeps the registers well inside their 35.7 ps
+# band, which they start within -12 to +7 ps of.
+set skew_buffers {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                  BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set skew_cap 22.0
+set scan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                     HB4xp67_ASAP7_75t_R}
+set skewed {}
+set skew_groups {}
+set skew_step 8.0
+set scan_held {}
+proc skew_setup {data_pins} {
+  set worst 1e6
+  foreach pin $data_pins {
+    set worst [expr {min($worst, [path_slack max slow -to [get_pins $pin]])}]
+  }
+  return $worst
+}
+proc skew_keep {registers} {
+  set worst 1e6
+  foreach register $registers {
+    set worst [expr {min($worst, [hold_slack -to [get_pins $register/D]], \
+                                 [path_slack max slow -from [get_pins $register/CLK]])}]
+  }
+  return $worst
+}
+
 # Endpoints under a margin at a corner, with their sign-off slack.
 proc failing {side corner margin} {
   set found {}
@@ -267,7 +296,6 @@ foreach inst [$block getInsts] {
 # A data port that meets anything but a buffer or an inverter gets a buffer of its own,
 # kept through the repairs below. Setup repair after the clock tree can take out a port's
 # plain input buffer (dst_valid lost its buffer so), so every port is checked again here.
-# The top leaves this to the flow, whose port buffers sign-off accepts there.
 set ports {}
 if {$::env(ECO_PORT_BUFFERS)} {
   set ports [$block getBTerms]
@@ -305,6 +333,125 @@ set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
   set port_buffers 0
   global_route -start_incremental
+
+  # useful skew at port registers
+  # Where a register named by ECO_SKEW_REGISTERS still misses setup, the failing registers of
+  # each clock leaf net get their clock through a buffer of their own, while their hold and
+  # the paths they launch keep the margins. The buffer's delay stays well inside the port
+  # registers' 5% band around their mean (checked by make port-skew). Each register is
+  # skewed once.
+  set skew_changes 0
+  if {[info exists ::env(ECO_SKEW_REGISTERS)] && $::env(ECO_SKEW_REGISTERS) ne ""} {
+    # A skewed group that still misses after routing may take a slower buffer, gaining at
+    # most skew_step more.
+    set regrow {}
+    dict for {name slack} [failing max slow $setup_margin] {
+      set register [file dirname $name]
+      if {[dict exists $skewed $register]} {
+        dict set regrow [dict get $skewed $register] 1
+      }
+    }
+    foreach buffer_name [dict keys $regrow] {
+      set registers [dict get $skew_groups $buffer_name]
+      set data_pins [lmap register $registers {string cat $register /D}]
+      set keep [list skew_keep $registers]
+      set floor [expr {min($hold_margin, [{*}$keep])}]
+      set before [skew_setup $data_pins]
+      set original [[[$block findInst $buffer_name] getMaster] getName]
+      set best $original
+      set best_slack $before
+      foreach candidate [lrange $::skew_buffers [expr {[lsearch $::skew_buffers $original] + 1}] end] {
+        replace_cell $buffer_name $candidate
+        set slack [skew_setup $data_pins]
+        if {$slack - $before > $::skew_step || [{*}$keep] < $floor} {
+          continue
+        }
+        if {$slack > $best_slack + 0.1} {
+          set best $candidate
+          set best_slack $slack
+        }
+        if {$best_slack >= $setup_margin} {
+          break
+        }
+      }
+      replace_cell $buffer_name $best
+      if {$best ne $original} {
+        puts "eco: round $round, $buffer_name from $original to $best, setup [format %.2f $best_slack]"
+        incr skew_changes
+      }
+    }
+
+    set groups {}
+    dict for {name slack} [failing max slow $setup_margin] {
+      set register [file dirname $name]
+      if {![string match $::env(ECO_SKEW_REGISTERS) $register] || [dict exists $skewed $register]} {
+        continue
+      }
+      set clock_pin [get_pins $register/CLK]
+      dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $register
+    }
+    dict for {net registers} $groups {
+      set clock_pins [get_pins [lmap register $registers {string cat $register /CLK}]]
+      set data_pins [lmap register $registers {string cat $register /D}]
+      set keep [list skew_keep $registers]
+      set floor [expr {min($hold_margin, [{*}$keep])}]
+      set before [skew_setup $data_pins]
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pins \
+                    -buffer_name skew_buf -net_name skew_net]
+      set inst [$block findInst [get_full_name $buffer]]
+
+      # The fastest buffer that brings setup to the margin is taken, or else the one that
+      # gains most within the cap; its delay is about the setup it gains.
+      set best ""
+      set best_slack -1e9
+      foreach candidate $::skew_buffers {
+        replace_cell [$inst getName] $candidate
+        set slack [skew_setup $data_pins]
+        if {$slack - $before > $::skew_cap || [{*}$keep] < $floor} {
+          continue
+        }
+        if {$best eq "" || ($best_slack < $setup_margin && $slack > $best_slack + 0.1)} {
+          set best $candidate
+          set best_slack $slack
+        }
+      }
+      if {$best eq ""} {
+        set best [lindex $::skew_buffers 0]
+        replace_cell [$inst getName] $best
+        set best_slack [skew_setup $data_pins]
+      }
+      replace_cell [$inst getName] $best
+      foreach register $registers {
+        dict set skewed $register [$inst getName]
+      }
+      dict set skew_groups [$inst getName] $registers
+
+      puts "eco: round $round, [llength $registers] registers on $net skewed by $best, setup [format %.2f $best_slack]"
+      incr skew_changes
+    }
+
+    # A skewed register's scan input comes straight from the chain's previous register, so
+    # where its hold falls under the margin it takes a delay cell, the smallest that serves.
+    # Each round checks every skewed register again on its new wires.
+    foreach register [dict keys $skewed] {
+      set scan_pin [get_pins -quiet $register/SI]
+      if {$scan_pin eq "" || [dict exists $scan_held $register] || [hold_slack -to $scan_pin] >= $hold_margin} {
+        continue
+      }
+      set delay [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $scan_pin \
+                   -buffer_name scan_hold_buf -net_name scan_hold_net]
+      set delay_inst [$block findInst [get_full_name $delay]]
+      foreach candidate $::scan_hold_cells {
+        replace_cell [$delay_inst getName] $candidate
+        if {[hold_slack -to $scan_pin] >= $hold_margin} {
+          break
+        }
+      }
+      dict set scan_held $register 1
+      puts "eco: round $round, $register/SI held by [[$delay_inst getMaster] getName], hold [format %.2f [hold_slack -to $scan_pin]]"
+    }
+  }
+  puts "eco: round $round, $skew_changes skew buffers"
 
   # setup
   # Each cell on a late path, hold buffers and the port's input buffer included, is tried
