@@ -387,6 +387,18 @@ The lookups of one lane are performed in that lane's order. The order between th
 lanes of one shard is free for lookups of descriptors accepted within 64 cycles of each
 other. A key is never present in both ways of a set.
 
+"Used last" counts in the order in which lookups reach the key-table port. When both
+ways are valid and the lookups of the set that came before a miss include lookups from
+both lanes within those 64 cycles, the way that the miss evicts is free too: either key
+can be evicted. Both outcomes leave the new key in the evicted way with a fresh context,
+the other key in its way with its context unchanged, the new key's way marked as used
+last, and one promotion counted. The evicted key has lost its context, so its next
+lookup misses and promotes it again, while the key that stayed hits. For example, keys A
+(lane 1) and B (lane 0) fill an empty set in one cycle, and a key C of lane 0 misses in
+that set 80 cycles later. A is then looked up again, and B after it. If C evicted B,
+A hits and B is promoted once more. If C evicted A, A is promoted and evicts B, and B is
+promoted again, so ``PROMOTIONS`` counts one more than in the first outcome.
+
 A context holds a SYN count, an ACK count and a payload count (each 16 bits,
 saturating), a window count (8 bits) and an alerted bit. An update:
 
@@ -438,6 +450,9 @@ Collisions on one address or resource
      - Performed in the order of the key-table port; the second sees the first.
    * - A lookup of a set with a promotion in flight
      - Sees the promotion.
+   * - An eviction after lookups of the set from both lanes within 64 cycles
+     - Either way is evicted; the other key keeps its way and context (see Lookup,
+       promotion and context).
    * - A register write during traffic
      - One switch point inside the window of Write ordering.
    * - Alert backpressure

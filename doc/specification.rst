@@ -490,6 +490,10 @@ buffer.
 
 At the center, the west and east chain ends each enter a two-entry skid buffer, are
 arbitrated round robin and drive ``alert_valid`` and ``alert_data`` from a register.
+The arbiter favours the chain that it did not serve last, and after a core reset the
+west chain. So when the first alerts after a reset reach the center from both sides in
+one cycle (from ``u_shard2`` and ``u_shard3``, raised by one descriptor), the west alert
+is shown first and the east one in the next cycle.
 
 Which alerts are dropped under alert backpressure depends on ``alert_ready`` and on the
 arbitration. The allowed outcomes are those of the interface document, section Alert

@@ -76,6 +76,7 @@ module fcor_tb;
     int           window_start = 0;
     int           window_len = 0;
     int           window_accepts = 0;
+    int           window_same = 0;
     bit           window_starved = 0;
 
     // alert port
@@ -89,6 +90,7 @@ module fcor_tb;
     int           last_alert_first = 0;
     logic [191:0] last_alert_data = '0;
     logic [191:0] alert_log[$];
+    int           alert_cycle_log[$];
 
     // core reset tracking
     int           core_reset_edges = 0;
@@ -109,6 +111,9 @@ module fcor_tb;
     bit           reg_prev_req = 0;
     bit           reg_prev_ack = 0;
 
+    int           reg_transfers = 0;
+    int           quiet_points = 0;
+    int           reg_transfer_cycles = 0;
     int           conflicts_total = 0;
     bit           unchecked = 0;
     int           accept_cycle_of[int];
@@ -163,6 +168,9 @@ module fcor_tb;
         int seed;
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
+        end
+        if (!$value$plusargs("lanes=%d", sb.lanes)) begin
+            sb.lanes = 2;
         end
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
@@ -224,6 +232,7 @@ module fcor_tb;
             last_accept_cycle = cycle;
             if (window_on && cycle >= window_start && cycle < window_start + window_len) begin
                 window_accepts++;
+                if (key_shard(desc_data[127:0]) == key_shard(desc_data[255:128])) window_same++;
             end
         end
         if (desc_valid && !desc_ready && core_rst_n) begin
@@ -246,6 +255,7 @@ module fcor_tb;
                 last_alert_first = alert_first_cycle;
                 last_alert_data = alert_data;
                 alert_log.push_back(alert_data);
+                alert_cycle_log.push_back(alert_first_cycle);
             end
         end else if (alert_prev_valid && !alert_prev_taken) begin
             fail("alert_valid fell before the alert was taken");
@@ -344,6 +354,7 @@ module fcor_tb;
     task automatic reg_xfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit now = 0);
         int waited = 0;
+        int begun = cycle;
         if (!now) @(negedge reg_clk);
         while (!reg_rst_n) @(negedge reg_clk);
         xfer_busy = 1;
@@ -387,6 +398,8 @@ module fcor_tb;
             end
         end
         xfer_busy = 0;
+        reg_transfers++;
+        reg_transfer_cycles += cycle - begun;
     endtask
 
     task automatic reg_write_task(input logic [15:0] address, input logic [31:0] data);
@@ -677,14 +690,18 @@ module fcor_tb;
     // ------------------------------------------------------------------
     // quiet points and checks
 
+    // The lanes run up to LANE_SKEW cycles behind the ingress, the pipeline to the counters
+    // and the key table takes about 20 more and a counter reads exact after 16 idle cycles.
+    // Queued alerts leave a shard at least every 16 cycles or so once alert_ready is high.
     task automatic drain();
         int waited = 0;
+        int quiet_from;
         while (stim_desc.size() > 0 || desc_valid) begin
             @(posedge core_clk);
         end
         alert_ready_mode = 0;
-        cycles(150);
-        while (cycle - last_alert_cycle < 100) begin
+        quiet_from = cycle;
+        while (cycle - quiet_from < 48 || cycle - last_accept_cycle < LANE_SKEW + 60 || cycle - last_alert_cycle < 48) begin
             @(posedge core_clk);
             waited++;
             if (waited > 20000) begin
@@ -692,7 +709,7 @@ module fcor_tb;
                 break;
             end
         end
-        cycles(SETTLE + 4);
+        quiet_points++;
         sb.flush();
     endtask
 
@@ -741,6 +758,23 @@ module fcor_tb;
         expect_read(A_ALERTS, sb.alerts_taken, "ALERTS");
     endtask
 
+    // PROMOTIONS may take any value that the allowed key-table outcomes give
+    task automatic expect_promotions(int s, input string what);
+        logic [31:0] value;
+        string allowed = sb.promotions_text(s);
+        reg_read_task(shard_addr(s, S_PROMOTIONS), value);
+        if (!sb.promotions_match(s, value)) fail($sformatf("read of %s: %0d, expected %s", what, value, allowed));
+    endtask
+
+    // an optional alert that is not at the port may have been dropped
+    task automatic expect_drops(int s);
+        logic [31:0] value;
+        int unsigned low = sb.expected_drops(s);
+        int unsigned high = low + sb.optional_drops(s);
+        reg_read_task(shard_addr(s, S_DROPS), value);
+        if (value < low || value > high) fail($sformatf("read of shard %0d DROPS: %0d, expected %0d..%0d", s, value, low, high));
+    endtask
+
     // every shard register that the reference predicts, plus the stall counts
     bit read_stalls = 0;
 
@@ -758,6 +792,10 @@ module fcor_tb;
             for (int k = 0; k < 8; k++) begin
                 if (offsets[k] == S_EPOCH) begin
                     expect_epochs(shard_addr(s, S_EPOCH), $sformatf("shard %0d EPOCH", s));
+                end else if (offsets[k] == S_PROMOTIONS) begin
+                    expect_promotions(s, $sformatf("shard %0d PROMOTIONS", s));
+                end else if (offsets[k] == S_DROPS) begin
+                    expect_drops(s);
                 end else begin
                     expect_read(shard_addr(s, offsets[k]), sb.expected_shard_register(s, offsets[k]),
                                 $sformatf("shard %0d %s", s, names[k]));
@@ -793,6 +831,7 @@ module fcor_tb;
     // sustained offer of the queued stimulus with a measured window
     task automatic measure(input int start_after, input int length, output int per_kcycle);
         window_accepts = 0;
+        window_same = 0;
         window_starved = 0;
         window_start = cycle + start_after;
         window_len = length;
@@ -801,6 +840,23 @@ module fcor_tb;
         window_on = 0;
         if (window_starved) fail("the throughput window was not offered a descriptor in every cycle");
         per_kcycle = window_accepts * 1000 / length;
+    endtask
+
+    // The throughput target of a window: with two lanes a descriptor every cycle, with one a
+    // second cycle for each descriptor whose keys share a shard (the specification, section
+    // Throughput), so that the window's cycles less two at its edges are all used.
+    task automatic check_rate(input string what, input int rate);
+        if (sb.lanes == 1) begin
+            int expected = 1000 * window_accepts / (window_accepts + window_same);
+            $display("BENCH %s: %0d of %0d descriptors in the window had both keys in one shard, one-lane target %0d per 1,000 cycles",
+                     what, window_same, window_accepts, expected);
+            if (window_accepts + window_same < window_len - 2) begin
+                fail($sformatf("%s: %0d descriptors per 1,000 cycles, with %0d split descriptors in %0d cycles, one-lane target %0d",
+                               what, rate, window_same, window_len, expected));
+            end
+        end else if (rate < 1000) begin
+            fail($sformatf("%s: %0d descriptors per 1,000 cycles, target 1,000", what, rate));
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -864,7 +920,7 @@ module fcor_tb;
         figure("random_stall_cycles", conflicts_total);
         figure("random_sweep_stall_cycles", sweep_total);
         $display("BENCH workload: %0d descriptors, %0d alerts, %0d lookups in shard 1", accepted_total, alerts_seen, sb.lookups[1]);
-        if (rate < 1000) fail($sformatf("random mix: %0d descriptors per 1,000 cycles, target 1,000", rate));
+        check_rate("random mix", rate);
     endtask
 
     // ------------------------------------------------------------------
@@ -890,7 +946,7 @@ module fcor_tb;
         figure("flood_stall_cycles", conflicts_total);
         figure("flood_sweep_stall_cycles", sweep_total);
         $display("BENCH flood: %0d descriptors, %0d alerts", accepted_total, alerts_seen);
-        if (rate < 1000) fail($sformatf("flood: %0d descriptors per 1,000 cycles, target 1,000", rate));
+        check_rate("flood", rate);
         reads_during_flood();
     endtask
 
@@ -942,6 +998,35 @@ module fcor_tb;
         start();
         reg_write_task(A_THRESHOLD, 2);
         reg_write_task(A_SYN_MIN, 1);
+
+        // The first alerts after the reset reach the center from u_shard2 and u_shard3 in one
+        // cycle, raised by one descriptor, and the arbiter starts with the west chain.
+        begin
+            key_t west;
+            key_t east;
+            int waited = 0;
+            int first = alerts_seen;
+            do west = fresh_key(used); while (key_shard(west) != 2);
+            used.push_back(west);
+            do east = fresh_key(used); while (key_shard(east) != 3);
+            used.push_back(east);
+            push(make_desc(west, east, 8'h00, 16'd100));
+            push(make_desc(west, east, 8'h02, 16'd0), 5);
+            while (alerts_seen < first + 2 && waited < 300) begin
+                @(posedge core_clk);
+                waited++;
+            end
+            if (alerts_seen < first + 2) begin
+                fail("the two first alerts after the reset did not both come");
+            end else if (alert_log[first][127:0] != west || alert_log[first + 1][127:0] != east ||
+                         alert_cycle_log[first + 1] != alert_cycle_log[first] + 1) begin
+                fail($sformatf("the first alerts after the reset: %s key at cycle %0d, then %s at %0d; expected west, then east in the next cycle",
+                               alert_log[first][127:0] == west ? "the west" : "the east", alert_cycle_log[first],
+                               alert_log[first + 1][127:0] == east ? "the east" : "the west", alert_cycle_log[first + 1]));
+            end
+            cycles(40);
+        end
+
         for (int s = 0; s < 6; s++) begin
             for (int lane = 0; lane < 2; lane++) begin
                 key_t key;
@@ -1200,7 +1285,7 @@ module fcor_tb;
             end
             measure(100, 500, rate);
             $display("BENCH same-word flood: %0d descriptors per 1,000 cycles", rate);
-            if (rate < 1000) fail($sformatf("same-word flood stalled: %0d descriptors per 1,000 cycles", rate));
+            check_rate("same-word flood", rate);
         end
         check_all(checked, "same-word flood");
     endtask
@@ -1828,7 +1913,7 @@ module fcor_tb;
         drain();
         for (int s = 0; s < 6; s++) begin
             expect_read(shard_addr(s, S_LOOKUPS), sb.lookups[s], $sformatf("%s: shard %0d LOOKUPS", what, s));
-            expect_read(shard_addr(s, S_PROMOTIONS), sb.promotions[s], $sformatf("%s: shard %0d PROMOTIONS", what, s));
+            expect_promotions(s, $sformatf("%s: shard %0d PROMOTIONS", what, s));
         end
         if (sb.errors > 0) errors += sb.errors;
         sb.errors = 0;
@@ -1838,7 +1923,7 @@ module fcor_tb;
     function automatic int free_set(int shard, ref int taken[$]);
         for (int attempt = 0; attempt < 1000; attempt++) begin
             int set = $urandom_range(0, 63);
-            bit ok = !sb.way_valid[shard][set][0] && !sb.way_valid[shard][set][1];
+            bit ok = !sb.way_taken(shard, set, 0) && !sb.way_taken(shard, set, 1);
             foreach (taken[i]) if (taken[i] == set) ok = 0;
             if (ok) begin
                 taken.push_back(set);
@@ -1905,8 +1990,8 @@ module fcor_tb;
                 set0 = $urandom_range(0, 63) & ~mask;
                 ok = set0 != set1;
                 for (int w = 0; w < 2; w++) begin
-                    if (sb.way_valid[s][set1][w] || sb.way_valid[s][set1 | mask][w]) ok = 0;
-                    if (sb.way_valid[s][set0][w] || sb.way_valid[s][set0 | mask][w]) ok = 0;
+                    if (sb.way_taken(s, set1, w) || sb.way_taken(s, set1 | mask, w)) ok = 0;
+                    if (sb.way_taken(s, set0, w) || sb.way_taken(s, set0 | mask, w)) ok = 0;
                 end
                 if (ok) break;
             end
@@ -1936,6 +2021,31 @@ module fcor_tb;
             end
             for (int round = 0; round < 4; round++) begin
                 push(make_desc(quiet_key(s, used), dst[4], 8'h10, 16'd64), (round == 0) ? 24 : 0);
+            end
+
+            // The same with the promotion in flight in way 1 and then in a full set: P takes way 0
+            // of a free set, Q takes way 1 and its next lookup compares against that promotion,
+            // and R evicts P and does the same in way 0. A compare that misses the promoted key
+            // promotes it twice.
+            begin
+                int set = free_set(s, taken);
+                key_t p = key_in_set(s, set, used);
+                key_t q;
+                key_t r;
+                used.push_back(p);
+                q = key_in_set(s, set, used);
+                used.push_back(q);
+                r = key_in_set(s, set, used);
+                used.push_back(r);
+                for (int round = 0; round < 2; round++) begin
+                    push(make_desc(p, quiet_key(s, used), 8'h10, 16'd64), (round == 0) ? 24 : 0);
+                end
+                for (int round = 0; round < 4; round++) begin
+                    push(make_desc(q, quiet_key(s, used), 8'h10, 16'd64), (round == 0) ? 24 : 0);
+                end
+                for (int round = 0; round < 4; round++) begin
+                    push(make_desc(r, quiet_key(s, used), 8'h10, 16'd64), (round == 0) ? 24 : 0);
+                end
             end
         end
     endtask
@@ -1993,6 +2103,36 @@ module fcor_tb;
         sb.errors = 0;
     endtask
 
+    // An eviction whose way the lane order leaves free, in every shard. Keys A (lane 1) and B
+    // (lane 0) look up a free set in one cycle and take both ways in either order, and C (lane 0)
+    // evicts one of them 80 cycles later, well after both lookups but inside the reference's
+    // window of free order. A and B are then looked up again, far apart: with A evicted the set
+    // takes two more promotions, with B evicted one, and PROMOTIONS must show one of the two.
+    task automatic eviction_race(ref key_t used[$]);
+        for (int s = 0; s < 6; s++) begin
+            int taken[$];
+            int set;
+            key_t a;
+            key_t b;
+            key_t c;
+            // sets of keys already queued are not yet held in the reference
+            foreach (used[i]) if (key_shard(used[i]) == s) taken.push_back(key_set(used[i]));
+            set = free_set(s, taken);
+            a = key_in_set(s, set, used);
+            used.push_back(a);
+            b = key_in_set(s, set, used);
+            used.push_back(b);
+            c = key_in_set(s, set, used);
+            used.push_back(c);
+            push(make_desc(b, a, 8'h10, 16'd64), 0);
+            push(make_desc(b, a, 8'h10, 16'd64), 0);
+            push(make_desc(c, quiet_key(s, used), 8'h10, 16'd64), 79);
+            push(make_desc(c, quiet_key(s, used), 8'h10, 16'd64), 0);
+            push(make_desc(quiet_key(s, used), a, 8'h10, 16'd64), 200);
+            push(make_desc(b, quiet_key(s, used), 8'h10, 16'd64), 200);
+        end
+    endtask
+
     task automatic tables_body();
         key_t used[$];
         mgmt_aliases();
@@ -2001,7 +2141,8 @@ module fcor_tb;
         reg_write_task(A_WINDOW_LEN, 6);
         keytable_sets(used);
         context_spacing(used);
-        check_lookups("key-table sets and context forwarding");
+        eviction_race(used);
+        check_lookups("key-table sets, context forwarding and evictions");
     endtask
 
     // ------------------------------------------------------------------
@@ -2146,6 +2287,7 @@ module fcor_tb;
         while (stim_desc.size() > 0 || desc_valid) @(posedge core_clk);
         reg_write_task(A_THRESHOLD, 2);
         history_pairs();
+        bank_reads(1, 3);
         $display("BENCH sweep: the cases inside the first epoch ended %0d cycles before its expiry", sb.next_expiry - cycle);
         if (cycle > sb.next_expiry - 1000) fail("the cases inside the first epoch ran past it");
 
@@ -2171,8 +2313,10 @@ module fcor_tb;
             if (cycle > expiry - lead - 4) fail($sformatf("epoch %0d: the updates of the epoch before ran into its expiry", k + 1));
             while (cycle < expiry - lead) @(posedge core_clk);
             first = stamp;
+            // The gap between the passes frees the bank's ports, so a sweep that takes a word
+            // of the first pass for one not yet updated halves it before its second update.
             for (int pass = 0; pass < 2; pass++) begin
-                foreach (lane0[w]) push(make_desc(lane0[w], lane1[w], 8'h10, 16'd64));
+                foreach (lane0[w]) push(make_desc(lane0[w], lane1[w], 8'h10, 16'd64), (pass == 1 && w == 0) ? 16 : 0);
             end
             for (int n = 0; n < 67 && k > 0 && halving.size() >= 2; n++) begin
                 push(make_desc(halving.pop_front(), halving.pop_front(), 8'h10, 16'd64));
@@ -2252,6 +2396,9 @@ module fcor_tb;
         for (int s = 0; s < 6; s++) begin
             for (int k = 0; k < 6; k++) begin
                 int expected = int'(replay_status[6 * s + k]);
+                // The case holds two-lane counts, and a single lane takes both keys.
+                if (sb.lanes == 1 && offsets[k] == S_UPDATES0) expected += int'(replay_status[6 * s + 1]);
+                if (sb.lanes == 1 && offsets[k] == S_UPDATES1) expected = 0;
                 if (int'(sb.expected_shard_register(s, offsets[k])) != expected) begin
                     fail($sformatf("replay: shard %0d %s is %0d in the bench's reference, %0d in the model", s, names[k],
                                    sb.expected_shard_register(s, offsets[k]), expected));
@@ -2280,25 +2427,30 @@ module fcor_tb;
             end
         end
         $display("BENCH replay: %0d descriptors, %0d counters, %0d alerts compared with the model", n_desc, n_counters, n_alerts);
-        bank_reads(n_desc);
+        bank_reads(0, 0);
     endtask
 
-    // One counter at every bank and counter position of every row and shard, so that each bit
-    // of every sketch bank's read data is seen once. A word that the case updated is taken
-    // where there is one. The first epoch ends during these reads, which the reference follows.
-    task automatic bank_reads(input int n_desc);
-        int word_of[6][4][4][4];
-        foreach (word_of[s, r, b, c]) word_of[s][r][b][c] = $urandom_range(0, 63);
-        for (int i = 0; i < n_desc; i++) begin
-            for (int lane = 0; lane < 2; lane++) begin
-                hash_t h = sb.hash(replay_stimulus[i][128 * lane +: 128]);
-                for (int r = 0; r < 4; r++) begin
-                    int index = Reference::row_index(h, r);
-                    word_of[Reference::shard_of(h)][r][index >> 8][index & 3] = (index >> 2) & 63;
+    // One counter at every bank and counter position of the given rows of every shard, so that
+    // each bit of every sketch bank's read data is seen once. A counter that the reference holds
+    // above zero is taken where there is one. The replay reads row 0 after its case, and the
+    // sweep run rows 1 to 3 in the idle end of its first epoch.
+    task automatic bank_reads(input int first_row, input int last_row);
+        for (int s = 0; s < 6; s++) begin
+            for (int r = first_row; r <= last_row; r++) begin
+                for (int b = 0; b < 4; b++) begin
+                    for (int c = 0; c < 4; c++) begin
+                        int words[$];
+                        int word;
+                        words.delete();
+                        for (int w = 0; w < 64; w++) begin
+                            if (sb.count_hi[s][r][(b << 8) | (w << 2) | c] > 0) words.push_back(w);
+                        end
+                        word = (words.size() > 0) ? words[$urandom_range(0, words.size() - 1)] : $urandom_range(0, 63);
+                        check_counter(s, r, (b << 8) | (word << 2) | c, "bank read");
+                    end
                 end
             end
         end
-        foreach (word_of[s, r, b, c]) check_counter(s, r, (b << 8) | (word_of[s][r][b][c] << 2) | c, "bank read");
         if (sb.errors > 0) errors += sb.errors;
         sb.errors = 0;
     endtask
@@ -2332,6 +2484,9 @@ module fcor_tb;
         run_test(test_name);
         drain();
         if (sb.errors > 0) errors += sb.errors;
+        $display("BENCH reference: %0d evictions whose way the lane order left free", sb.free_evictions);
+        $display("BENCH register port: %0d transfers in %0d core_clk cycles, %0d quiet points", reg_transfers,
+                 reg_transfer_cycles, quiet_points);
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0) begin
             $display("BENCH PASS");

@@ -86,11 +86,13 @@ package fcor_tb_pkg;
         config_t cfg_b;
     } update_t;
 
-    // an update that flagged its context, with the alert it would raise
+    // An update that flagged its context, with the alert it would raise. An optional candidate
+    // is one that only some of the allowed key-table outcomes raise.
     typedef struct {
         int     window;
         int     cycle;
         int     shard;
+        bit     optional;
         alert_t data;
     } candidate_t;
 
@@ -101,6 +103,9 @@ package fcor_tb_pkg;
         int   window;
         int   window_id;
     } context_t;
+
+    // Key-table outcomes that the reference keeps apart for one set
+    localparam int OUTCOMES = 8;
 
     class Reference;
 
@@ -127,11 +132,18 @@ package fcor_tb_pkg;
         int      band_touch[6][4][1024];
         int      band_list[$];
 
-        // key tables
-        bit      way_valid[6][64][2];
-        key_t    way_key[6][64][2];
-        bit      last_used[6][64];
-        context_t way_context[6][64][2];
+        // Key tables. A set holds one state, or after an eviction whose way the lane order
+        // leaves free, one for each allowed outcome, with the promotions that it adds.
+        int      outcomes[6][64];
+        bit      way_valid[6][64][OUTCOMES][2];
+        key_t    way_key[6][64][OUTCOMES][2];
+        bit      last_used[6][64][OUTCOMES];
+        context_t way_context[6][64][OUTCOMES][2];
+        int      outcome_promotions[6][64][OUTCOMES];
+        int      free_evictions;
+
+        // update lanes per shard of the design under test (the sizing parameter)
+        int      lanes;
         int      set_last_cycle[6][64][2];
         key_t    set_last_key[6][64][2];
         bit      set_order_free[6][64];
@@ -159,6 +171,7 @@ package fcor_tb_pkg;
         int unsigned promotions[6];
         int unsigned shard_alerts[6];
         int unsigned drops_committed[6];
+        int unsigned optional_passed[6];
         int      worst_latency;
         int      serial;
         bit      strict_no_drop;
@@ -170,6 +183,8 @@ package fcor_tb_pkg;
             band_late = 0;
             strict_no_drop = 1;
             errors = 0;
+            free_evictions = 0;
+            lanes = 2;
             reset_state(0);
         endfunction
 
@@ -181,6 +196,7 @@ package fcor_tb_pkg;
 
         // core reset: every core register returns to its reset value
         function void reset_state(int release_cycle);
+            hash_known.delete();
             for (int row = 0; row < 128; row++) begin
                 seed[row] = fcor_pkg::seed_reset(row);
                 seed_next[row] = seed[row];
@@ -202,14 +218,20 @@ package fcor_tb_pkg;
                     end
                 end
                 for (int set = 0; set < 64; set++) begin
+                    outcomes[s][set] = 1;
+                    for (int o = 0; o < OUTCOMES; o++) begin
+                        for (int w = 0; w < 2; w++) begin
+                            way_valid[s][set][o][w] = 0;
+                            way_key[s][set][o][w] = '0;
+                            way_context[s][set][o][w] = '{0, 0, 0, 0, 0};
+                        end
+                        last_used[s][set][o] = 1;
+                        outcome_promotions[s][set][o] = 0;
+                    end
                     for (int w = 0; w < 2; w++) begin
-                        way_valid[s][set][w] = 0;
-                        way_key[s][set][w] = '0;
-                        way_context[s][set][w] = '{0, 0, 0, 0, 0};
                         set_last_cycle[s][set][w] = -1000000;
                         set_last_key[s][set][w] = '0;
                     end
-                    last_used[s][set] = 1;
                     set_order_free[s][set] = 0;
                 end
                 updates0[s] = 0;
@@ -218,6 +240,7 @@ package fcor_tb_pkg;
                 promotions[s] = 0;
                 shard_alerts[s] = 0;
                 drops_committed[s] = 0;
+                optional_passed[s] = 0;
             end
             band_list.delete();
             key_lane0_cycle.delete();
@@ -249,8 +272,13 @@ package fcor_tb_pkg;
             return h;
         endfunction
 
+        // The stimulus hashes the same keys again and again while it picks keys that share no
+        // counter, so hashes under the current seeds are kept until a seed changes.
+        hash_t   hash_known[key_t];
+
         function hash_t hash(key_t key);
-            return hash_with(key, 0);
+            if (!hash_known.exists(key)) hash_known[key] = hash_with(key, 0);
+            return hash_known[key];
         endfunction
 
         static function int shard_of(hash_t h);
@@ -287,6 +315,7 @@ package fcor_tb_pkg;
         function void write_end();
             cfg = cfg_next;
             cfg_pending = 0;
+            if (seed_pending) hash_known.delete();
             for (int row = 0; row < 128; row++) begin
                 seed[row] = seed_next[row];
             end
@@ -382,7 +411,7 @@ package fcor_tb_pkg;
             keys[1] = desc[255:128];
             same_key = keys[0] == keys[1];
             for (int lane = 0; lane < 2; lane++) begin
-                h = hash_with(keys[lane], 0);
+                h = hash(keys[lane]);
                 if (seed_pending && hash_with(keys[lane], 1) != h) begin
                     fail($sformatf("descriptor %0d at cycle %0d hashes differently under a seed that is being written; the stimulus must avoid it", serial, cycle));
                 end
@@ -391,7 +420,7 @@ package fcor_tb_pkg;
                 u[lane].epoch = epoch;
                 u[lane].in_band = in_band(cycle);
                 u[lane].shard = shard_of(h);
-                u[lane].lane = lane;
+                u[lane].lane = (lanes == 1) ? 0 : lane;
                 u[lane].key = keys[lane];
                 u[lane].set = int'(h[5:0]);
                 for (int r = 0; r < 4; r++) begin
@@ -404,7 +433,7 @@ package fcor_tb_pkg;
                 u[lane].stamp = desc[311:280];
                 u[lane].cfg_a = cfg;
                 u[lane].cfg_b = cfg_pending ? cfg_next : cfg;
-                if (lane == 0) begin
+                if (lane == 0 || lanes == 1) begin
                     updates0[u[lane].shard]++;
                 end else begin
                     updates1[u[lane].shard]++;
@@ -446,7 +475,7 @@ package fcor_tb_pkg;
             // the other lane of the same shard, up to LANE_SKEW cycles either side
             for (int lane = 0; lane < 2; lane++) begin
                 for (int p = 0; p < pending.size(); p++) begin
-                    if (pending[p].shard == u[lane].shard && pending[p].lane != lane &&
+                    if (pending[p].shard == u[lane].shard && pending[p].lane != u[lane].lane &&
                         cycle - pending[p].cycle <= LANE_SKEW &&
                         (pending[p].epoch == u[lane].epoch || pending[p].in_band || u[lane].in_band)) begin
                         for (int r = 0; r < 4; r++) begin
@@ -458,9 +487,14 @@ package fcor_tb_pkg;
                     end
                 end
             end
-            if (u[0].shard == u[1].shard && !same_key) begin
+            // With one lane the source key goes first and does not see the destination's
+            // increment; with two either may see the other's.
+            if (u[0].shard == u[1].shard && (lanes == 1 || !same_key)) begin
                 for (int r = 0; r < 4; r++) begin
-                    if (u[0].index[r] == u[1].index[r]) begin
+                    if (u[0].index[r] == u[1].index[r] && lanes == 1) begin
+                        u[0].value_lo[r] = (u[0].value_lo[r] > 0) ? u[0].value_lo[r] - 1 : 0;
+                        u[0].value_hi[r] = (u[0].value_hi[r] > 0) ? u[0].value_hi[r] - 1 : 0;
+                    end else if (u[0].index[r] == u[1].index[r]) begin
                         u[0].other_before[r]++;
                         u[1].other_before[r]++;
                     end
@@ -517,36 +551,185 @@ package fcor_tb_pkg;
             set_last_cycle[s][set][u.lane] = u.cycle;
             set_last_key[s][set][u.lane] = u.key;
 
-            hit = 0;
-            way = 0;
-            for (int w = 0; w < 2; w++) begin
-                if (way_valid[s][set][w] && way_key[s][set][w] == u.key) begin
-                    hit = 1;
-                    way = w;
-                end
-            end
-            if (!hit) begin
-                if (!way_valid[s][set][0]) begin
+            // Each outcome kept for the set takes the lookup. An eviction while the lane order is
+            // free may take either way (the interface specification, section Lookup, promotion
+            // and context), so it splits its outcome in two.
+            begin
+                bit       next_valid[2 * OUTCOMES][2];
+                key_t     next_key[2 * OUTCOMES][2];
+                bit       next_last[2 * OUTCOMES];
+                context_t next_context[2 * OUTCOMES][2];
+                int       next_promotions[2 * OUTCOMES];
+                bit       next_flag[2 * OUTCOMES];
+                candidate_t next_candidate_of[2 * OUTCOMES];
+                int       count = 0;
+                int       fresh_id = window_counter;
+                int       clear_id = window_counter + 1;
+                bit       agree = 1;
+                bit       split = 0;
+                window_counter += 2;
+                for (int o = 0; o < outcomes[s][set]; o++) begin
+                    int ways[$];
+                    ways.delete();
+                    hit = 0;
                     way = 0;
-                end else if (!way_valid[s][set][1]) begin
-                    way = 1;
-                end else begin
-                    if (set_order_free[s][set]) begin
-                        fail($sformatf("eviction in shard %0d set %0d after lookups from both lanes; the reference cannot choose the way", s, set));
+                    for (int w = 0; w < 2; w++) begin
+                        if (way_valid[s][set][o][w] && way_key[s][set][o][w] == u.key) begin
+                            hit = 1;
+                            way = w;
+                        end
                     end
-                    way = 1 - last_used[s][set];
+                    if (hit) begin
+                        ways.push_back(way);
+                    end else if (!way_valid[s][set][o][0]) begin
+                        ways.push_back(0);
+                    end else if (!way_valid[s][set][o][1]) begin
+                        ways.push_back(1);
+                    end else if (set_order_free[s][set]) begin
+                        ways.push_back(0);
+                        ways.push_back(1);
+                        split = 1;
+                    end else begin
+                        ways.push_back(1 - last_used[s][set][o]);
+                    end
+                    foreach (ways[i]) begin
+                        context_t c;
+                        next_valid[count] = way_valid[s][set][o];
+                        next_key[count] = way_key[s][set][o];
+                        next_context[count] = way_context[s][set][o];
+                        next_promotions[count] = outcome_promotions[s][set][o];
+                        if (!hit) begin
+                            next_promotions[count]++;
+                            next_valid[count][ways[i]] = 1;
+                            next_key[count][ways[i]] = u.key;
+                            next_context[count][ways[i]] = '{0, 0, 0, 0, fresh_id};
+                        end
+                        next_last[count] = ways[i];
+                        c = next_context[count][ways[i]];
+                        step_context(u, s, c, clear_id, next_flag[count], next_candidate_of[count]);
+                        next_context[count][ways[i]] = c;
+                        count++;
+                    end
                 end
-                promotions[s]++;
-                way_valid[s][set][way] = 1;
-                way_key[s][set][way] = u.key;
-                way_context[s][set][way] = '{0, 0, 0, 0, window_counter};
-                window_counter++;
+                if (split) free_evictions++;
+
+                // an alert that some outcomes raise and others do not is optional
+                for (int i = 1; i < count; i++) begin
+                    if (next_flag[i] != next_flag[0] || (next_flag[i] && next_candidate_of[i] != next_candidate_of[0])) agree = 0;
+                end
+                for (int i = 0; i < count; i++) begin
+                    bit known = 0;
+                    if (!next_flag[i]) continue;
+                    for (int j = 0; j < i; j++) if (next_flag[j] && next_candidate_of[j] == next_candidate_of[i]) known = 1;
+                    if (known) continue;
+                    next_candidate_of[i].optional = !agree;
+                    candidates[u.key].push_back(next_candidate_of[i]);
+                    if (!next_candidate.exists(u.key)) begin
+                        next_candidate[u.key] = 0;
+                        last_window_out[u.key] = 0;
+                    end
+                end
+
+                // outcomes that are the same state with the same promotions are one
+                outcomes[s][set] = 0;
+                for (int i = 0; i < count; i++) begin
+                    bit same = 0;
+                    for (int o = 0; o < outcomes[s][set] && !same; o++) begin
+                        if (way_valid[s][set][o] == next_valid[i] && way_key[s][set][o] == next_key[i] &&
+                            last_used[s][set][o] == next_last[i] && way_context[s][set][o] == next_context[i] &&
+                            outcome_promotions[s][set][o] == next_promotions[i]) same = 1;
+                    end
+                    if (same) continue;
+                    if (outcomes[s][set] == OUTCOMES) begin
+                        fail($sformatf("shard %0d set %0d has more than %0d allowed key-table outcomes", s, set, OUTCOMES));
+                        break;
+                    end
+                    way_valid[s][set][outcomes[s][set]] = next_valid[i];
+                    way_key[s][set][outcomes[s][set]] = next_key[i];
+                    last_used[s][set][outcomes[s][set]] = next_last[i];
+                    way_context[s][set][outcomes[s][set]] = next_context[i];
+                    outcome_promotions[s][set][outcomes[s][set]] = next_promotions[i];
+                    outcomes[s][set]++;
+                end
+                settle_promotions(s, set);
             end
-            last_used[s][set] = way;
             if (u.cycle - set_last_cycle[s][set][1 - u.lane] > 2 * LANE_SKEW) begin
                 set_order_free[s][set] = 0;
             end
-            advance_context(u, s, set, way);
+        endfunction
+
+        // a set left with one outcome adds its promotions to the shard's count
+        function void settle_promotions(int s, int set);
+            int least = outcome_promotions[s][set][0];
+            for (int o = 1; o < outcomes[s][set]; o++) begin
+                if (outcome_promotions[s][set][o] < least) least = outcome_promotions[s][set][o];
+            end
+            promotions[s] += least;
+            for (int o = 0; o < outcomes[s][set]; o++) outcome_promotions[s][set][o] -= least;
+        endfunction
+
+        // every PROMOTIONS value that some choice of outcomes gives, above the settled count
+        function void promotion_offsets(int s, ref int offsets[$], input int skip_set = -1);
+            offsets.delete();
+            offsets.push_back(0);
+            for (int set = 0; set < 64; set++) begin
+                int grown[$];
+                if (outcomes[s][set] < 2 || set == skip_set) continue;
+                foreach (offsets[i]) begin
+                    for (int o = 0; o < outcomes[s][set]; o++) begin
+                        int value = offsets[i] + outcome_promotions[s][set][o];
+                        bit seen = 0;
+                        foreach (grown[j]) if (grown[j] == value) seen = 1;
+                        if (!seen) grown.push_back(value);
+                    end
+                end
+                offsets = grown;
+            end
+        endfunction
+
+        // A PROMOTIONS read: allowed when some choice of outcomes gives it. The outcomes that no
+        // such choice uses are dropped, and a set left with one outcome is settled.
+        function bit promotions_match(int s, int unsigned value);
+            int offsets[$];
+            bit ok = 0;
+            promotion_offsets(s, offsets);
+            foreach (offsets[i]) if (promotions[s] + offsets[i] == value) ok = 1;
+            if (!ok) return 0;
+            for (int set = 0; set < 64; set++) begin
+                int others[$];
+                int kept = 0;
+                if (outcomes[s][set] < 2) continue;
+                promotion_offsets(s, others, set);
+                for (int o = 0; o < outcomes[s][set]; o++) begin
+                    bit used = 0;
+                    foreach (others[i]) if (promotions[s] + others[i] + outcome_promotions[s][set][o] == value) used = 1;
+                    if (used) begin
+                        way_valid[s][set][kept] = way_valid[s][set][o];
+                        way_key[s][set][kept] = way_key[s][set][o];
+                        last_used[s][set][kept] = last_used[s][set][o];
+                        way_context[s][set][kept] = way_context[s][set][o];
+                        outcome_promotions[s][set][kept] = outcome_promotions[s][set][o];
+                        kept++;
+                    end
+                end
+                outcomes[s][set] = kept;
+                settle_promotions(s, set);
+            end
+            return 1;
+        endfunction
+
+        function string promotions_text(int s);
+            int offsets[$];
+            string text = "";
+            promotion_offsets(s, offsets);
+            foreach (offsets[i]) text = {text, (i > 0) ? " or " : "", $sformatf("%0d", promotions[s] + offsets[i])};
+            return text;
+        endfunction
+
+        // a way of the set is held in some outcome
+        function bit way_taken(int s, int set, int w);
+            for (int o = 0; o < outcomes[s][set]; o++) if (way_valid[s][set][o][w]) return 1;
+            return 0;
         endfunction
 
         function bit decide(update_t u, int est_lo, int est_hi, int threshold);
@@ -557,9 +740,9 @@ package fcor_tb_pkg;
             return 0;
         endfunction
 
-        function void advance_context(update_t u, int s, int set, int way);
-            context_t c = way_context[s][set][way];
-            context_t c_b;
+        // one context update; clear_id names the window that a clear starts
+        function void step_context(update_t u, int s, inout context_t c, input int clear_id, output bit flagged,
+                                   output candidate_t cand);
             bit syn_flag;
             bit empty_flag;
             bit clear;
@@ -579,24 +762,16 @@ package fcor_tb_pkg;
             if (syn_flag != syn_flag_b || empty_flag != empty_flag_b || clear != clear_b) begin
                 fail($sformatf("context update of descriptor %0d depends on where a register write applies; the stimulus must avoid it", u.serial));
             end
-            if (syn_flag || empty_flag) begin
-                candidate_t cand;
-                cand.window = c.window_id;
-                cand.cycle = u.cycle;
-                cand.shard = s;
-                cand.data = {empty_flag, syn_flag, 6'(c.payload > 63 ? 63 : c.payload), 8'(c.ack > 255 ? 255 : c.ack),
-                             16'(c.syn), u.stamp, u.key};
-                candidates[u.key].push_back(cand);
-                if (!next_candidate.exists(u.key)) begin
-                    next_candidate[u.key] = 0;
-                    last_window_out[u.key] = 0;
-                end
-            end
+            flagged = syn_flag || empty_flag;
+            cand.window = c.window_id;
+            cand.cycle = u.cycle;
+            cand.shard = s;
+            cand.optional = 0;
+            cand.data = {empty_flag, syn_flag, 6'(c.payload > 63 ? 63 : c.payload), 8'(c.ack > 255 ? 255 : c.ack),
+                         16'(c.syn), u.stamp, u.key};
             if (clear) begin
-                c = '{0, 0, 0, 0, window_counter};
-                window_counter++;
+                c = '{0, 0, 0, 0, clear_id};
             end
-            way_context[s][set][way] = c;
         endfunction
 
         // an alert taken at the port; matched once every update before it has settled
@@ -617,7 +792,7 @@ package fcor_tb_pkg;
             end
             n = next_candidate[key];
             for (int i = n; i < candidates[key].size(); i++) begin
-                if (candidates[key][i].data == data && candidates[key][i].window > last_window_out[key]) begin
+                if (candidates[key][i].data == data && (candidates[key][i].optional || candidates[key][i].window > last_window_out[key])) begin
                     found = i;
                     break;
                 end
@@ -635,10 +810,13 @@ package fcor_tb_pkg;
                     fail($sformatf("alert %h at cycle %0d comes before its descriptor (cycle %0d)", data, first_cycle, cand.cycle));
                 end
                 // skipped flagging updates were dropped, except those after an alert of their window
+                // and those that only some key-table outcomes raise
                 for (int i = n; i < found; i++) begin
-                    if (candidates[key][i].window > last_window_out[key]) begin
+                    if (!candidates[key][i].optional && candidates[key][i].window > last_window_out[key]) begin
                         drops_committed[candidates[key][i].shard]++;
                         in_window++;
+                    end else if (candidates[key][i].optional) begin
+                        optional_passed[candidates[key][i].shard]++;
                     end
                 end
                 if (in_window > 0 && strict_no_drop) begin
@@ -646,10 +824,12 @@ package fcor_tb_pkg;
                                    data, first_cycle, in_window));
                 end
                 shard_alerts[cand.shard]++;
-                last_window_out[key] = cand.window;
                 n = found + 1;
-                while (n < candidates[key].size() && candidates[key][n].window == cand.window) begin
-                    n++;
+                if (!cand.optional) begin
+                    last_window_out[key] = cand.window;
+                    while (n < candidates[key].size() && candidates[key][n].window == cand.window) begin
+                        n++;
+                    end
                 end
                 next_candidate[key] = n;
             end
@@ -670,7 +850,9 @@ package fcor_tb_pkg;
         function void commit_drops();
             foreach (candidates[key]) begin
                 for (int i = next_candidate[key]; i < candidates[key].size(); i++) begin
-                    if (candidates[key][i].window > last_window_out[key]) begin
+                    if (candidates[key][i].optional) begin
+                        optional_passed[candidates[key][i].shard]++;
+                    end else if (candidates[key][i].window > last_window_out[key]) begin
                         drops_committed[candidates[key][i].shard]++;
                     end
                 end
@@ -683,7 +865,19 @@ package fcor_tb_pkg;
             int unsigned total = drops_committed[shard];
             foreach (candidates[key]) begin
                 for (int i = next_candidate[key]; i < candidates[key].size(); i++) begin
-                    if (candidates[key][i].shard == shard && candidates[key][i].window > last_window_out[key]) total++;
+                    if (candidates[key][i].shard == shard && !candidates[key][i].optional &&
+                        candidates[key][i].window > last_window_out[key]) total++;
+                end
+            end
+            return total;
+        endfunction
+
+        // optional alerts of a shard that are not at the port, each of which may have been dropped
+        function int unsigned optional_drops(int shard);
+            int unsigned total = optional_passed[shard];
+            foreach (candidates[key]) begin
+                for (int i = next_candidate[key]; i < candidates[key].size(); i++) begin
+                    if (candidates[key][i].shard == shard && candidates[key][i].optional) total++;
                 end
             end
             return total;
