@@ -255,7 +255,7 @@ One domain, VDD and VSS, enters through bumps that land on M9 patches over the d
 block has no other supply pin. The static drop limit of 3% per rail is shared between the
 levels, because their drops add: 0.75% inside a shard and 2.25% at the top.
 
-The shard's grid is being redesigned in this round, and its new grid is:
+The shard's grid:
 
 .. list-table:: Shard grid
    :header-rows: 1
@@ -271,18 +271,29 @@ The shard's grid is being redesigned in this round, and its new grid is:
    * - M6
      - 0.288 um wide at a 5.4 um pitch, the supply pins
 
-.. note::
+The top's grid, which reaches the shards' M6 pins through M7:
 
-   The top's grid and bump pitch are being redesigned as well. The figures of this
-   paragraph are those of the current layout (top_route_5, unchanged by top_eco_1,
-   commit d8e1871) and will be replaced. Bumps stand on a 50 um pitch in both
-   directions, in four rows centred at y = 30.6, 80.6, 130.6 and 180.6 um, VSS in
-   columns at x = 16.9 + 50n um (21 a row) and VDD in columns at x = 41.9 + 50n um
-   (20 a row), 84 VSS and 80 VDD bumps in all. Each bump is an M9 patch of about
-   13 x 16 um, three 1.8 um fingers at a 5.6 um pitch, and M9 carries nothing else.
-   The M8 straps are 1.6 um wide at a 10.8 um pitch for each rail, VDD and VSS
-   5.4 um apart, and the M7 straps (0.544 um at 5.4 um) cross every M6 supply pin of
-   the shards.
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - rails on the top's own cell rows, as in the shard
+   * - M5, M6
+     - over the top's own rows only: M5 0.12 um at 2.7 um, M6 0.288 um at 5.4 um
+   * - M7
+     - 0.544 um at a 5.4 um pitch over the whole die, crossing every M6 pin of a shard
+   * - M8
+     - 1.8 um straps, VDD and VSS alternating at 2.8 um, over the whole die
+   * - M9
+     - under each column of bumps, six 1.8 um fingers of that column's rail at 2.8 um,
+       running the full height; the pins are the parts under the pads
+
+The bumps are 16 um pads. Each rail's bumps stand 50 um apart in four rows (y = 30.6,
+80.6, 130.6 and 180.6 um) and in columns 50 um apart, the two rails' columns 25 um apart:
+84 VDD and 80 VSS bumps. The chip's bump map must match this pattern, or the drop must be
+analysed again. The specification, section IR drop, derives the pitch and the widths.
 
 .. list-table:: Power
    :header-rows: 1

@@ -981,7 +981,7 @@ densest they can be. M8 alternates VDD and VSS at that pitch, 32% of the layer f
 each rail (1.1 ohm a square across the strip). On M9 each column of bumps gets six
 such fingers of its rail, which run the full height (22% of the layer, 1.6 ohm a
 square). The bumps of one rail stand 50 um apart in rows and columns, with the other
-rail's columns halfway between, 80 VDD and 84 VSS bumps in four rows. Each bump draws
+rail's columns halfway between, 84 VDD and 80 VSS bumps in four rows. Each bump draws
 about 22 mA. On a sheet of about 1.3 ohm a square fed at 16 um pads on a 50 um grid,
 the spread from the pads costs some 0.2 x J x p^2 x R = 0.2 x 8.1 A/mm2 x 2,500 um2 x
 1.3 ohm = 5.3 mV, or 0.75% (estimate), and a 70 um pitch would double it. The rest of

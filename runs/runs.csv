@@ -56,3 +56,9 @@ top_route_4,fcor,2,final,,10542,69.5,-3.5,-94.7,2.9,,0,10.9,,
 top_route_5,fcor,2,final,,,69.8,4.9,0.0,,16,0,10.8,,
 shard_eco_1,fcor_shard,2,ECO stage on shard_route_6 (three rounds),,15150,68.9,3.8,0.0,1.1,,0,10.2,838,
 top_eco_1,fcor,2,ECO stage on top_route_5 (two rounds),,,69.8,5.7,0.0,5.1,,0,10.9,661,
+shard_grid_trial_1,fcor_shard,2,ECO stage (scratch build of 9df2b5f with macro M5 straps 0.216 um at 1.8 um),,,,-0.99,,-0.49,298,0,,,
+shard_grid_trial_2,fcor_shard,2,ECO stage (scratch build as trial 1 with core M5 straps at 2.7 um),,,,4.19,,0.56,2092,0,,,
+shard_route_7,fcor_shard,2,final (grid of commit 269a07b),,,,-12.0,-260.5,4.6,2092,0,,,
+shard_eco_2,fcor_shard,2,ECO stage on shard_route_7 (two rounds),,15284,69.5,4.9,0.0,1.2,,0,10.4,,
+top_route_6,fcor,2,final (grid of commit 377132f on the views of shard_eco_2),,,,-12.1,-1289.8,4.9,5,0,,,
+top_eco_2,fcor,2,ECO stage on top_route_6 (four rounds with 64 skew buffers; commit 4e52b20),,,68.8,3.7,0.0,3.5,,0,11.5,,
