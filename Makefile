@@ -511,6 +511,7 @@ rebank-record:
 	mkdir -p $(TIMING_DIR) $(dir $(REBANK_RECORD))
 	REBANK_LIBS='$(call view_libs,SS)' REBANK_ODB=$(SHARD_FINAL).odb REBANK_SPEF=$(SHARD_FINAL).spef \
 	    REBANK_SDC=flow/sdc/fcor_shard_func.sdc REBANK_RECORD=$(REBANK_RECORD) FLOW_HOME=$(FLOW_HOME) \
+	    REBANK_COMMIT=$(shell git rev-parse --short HEAD 2>/dev/null) \
 	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/rebank_record.tcl > $(TIMING_DIR)/rebank_record.log 2>&1 \
 	    || { tail -n 1 $(TIMING_DIR)/rebank_record.log; exit 1; }
 

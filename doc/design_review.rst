@@ -228,10 +228,10 @@ says what is left.
        4.9 um to its nearest via stack.
      - serious
      - Core M5 straps at a 2.7 um pitch, and macro M5 straps 0.216 um wide at 1.8 um.
-     - The shard's sign-off ir check. A trial run of this grid read 0.57% on VDD and
-       0.53% on VSS (second grid trial, ir check alone). The whole run on the new layout
-       is pending. The trial's global route overflowed on 2,092 gcell edges (97 on
-       shard_route_6), and its detailed route ended with no marker.
+     - The shard's sign-off ir check: 0.57% on VDD and 0.53% on VSS in the whole run on
+       shard_eco_2, whose other checks passed too. Global routing overflows on 2,092 gcell
+       edges (97 on shard_route_6), and detailed routing ends with no marker
+       (``runs/supply_grids.rst``).
    * - C2
      - Flat timing of both ECO'd layouts counts the port budgets from the mean arrival of
        every ``core_clk`` register, shards included. ``desc_data[221]`` into the ingress
@@ -240,4 +240,28 @@ says what is left.
      - minor
      - Flat timing counts the port budgets from the mean arrival at the top's own port
        registers, as the specification does.
-     - ``make flat-timing``, figures pending
+     - ``make flat-timing``: on the first layouts hold +7.9 ps (from -0.5 ps); on
+       shard_eco_2 and top_eco_2 hold +4.0 ps and setup -7.7 ps on descriptor inputs,
+       taken up by C4
+   * - C3
+     - At the top, the old grid fed each rail through bump patches cut out of M9 and 1.6 um
+       M8 straps at 10.8 um, and the top's rows had M5 and M6 straps at 10.8 um. With the
+       six shards at their own run's 203.9 mW, sign-off read 6.24% on VDD and 7.72% on VSS
+       against the 2.25% share.
+     - serious
+     - A dense M8 mesh (1.8 um at 2.8 um), whole M9 finger groups under each bump column
+       with the pads' patches as pins, and the shard's M5 and M6 pitches in the top's rows.
+     - ``make grid-drop`` on the old placement: 1.68% (estimate). Sign-off's ir check on
+       top_eco_2 reads 4.25% on VDD and 3.89% on VSS, worst where it puts each shard's
+       whole current, at the shard's center; open (``runs/supply_grids.rst``)
+   * - C4
+     - On the rebuilt top, the 36 paths from ``alert_ready`` into the alert output registers
+       miss setup by 12.1 ps after routing.
+     - serious
+     - The ECO stage clocks the late alert output registers later through skew buffers of
+       their own, capped to the port registers' band, with delay cells on their scan
+       inputs where hold falls short.
+     - Sign-off's slack check on top_eco_2 passes (+3.7 ps). Its clocks check reads 9
+       registers 0.6 ps over the 35.7 ps band, and flat timing, counting from the port
+       registers' mean that the skew moves 8.3 ps later, reads -7.7 ps on descriptor
+       inputs; both open

@@ -304,21 +304,20 @@ analysed again. The specification, section IR drop, derives the pitch and the wi
      - Run
    * - ``fcor_shard``
      - random mix (``test=workload``), TT, ``func``
-     - 203.9 mW, of which the 19 SRAMs 164.1 mW
-     - the shard's whole sign-off run on shard_eco_1, commit 5d1a006
+     - 203.8 mW, of which the 19 SRAMs 164.1 mW
+     - the shard's whole sign-off run on shard_eco_2
    * - ``fcor_shard``
      - single-destination flood
      - not measured (sign-off's power check reads the random mix only)
      -
    * - ``fcor``, its own cells
-     - none (vectorless), SS
-     - 107 mW from the flow's own analysis (sign-off's power check stopped on the SRAM
-       power table)
-     - top_route_4
+     - random mix, TT, ``func``
+     - 14.9 mW
+     - sign-off's power check on top_eco_2
    * - One instance
-     -
-     - about 1.33 W (estimate: six shards at 203.9 mW and the top's 107 mW)
-     -
+     - random mix, TT
+     - 1,237.9 mW: six shards at 203.8 mW and the top's 14.9 mW
+     - sign-off's power check on top_eco_2, each shard at its own run's power
 
 .. list-table:: Static drop against each level's share
    :header-rows: 1
@@ -327,21 +326,17 @@ analysed again. The specification, section IR drop, derives the pitch and the wi
      - Share
      - Drop, VDD / VSS
      - Run
-   * - ``fcor_shard``, grid of its final layout (core M5 at 5.4 um, macro M5 0.12 um
-       at 2.7 um)
+   * - ``fcor_shard``
      - 0.75%
-     - 1.19% / 1.27% (over the share)
-     - the shard's whole sign-off run on shard_eco_1, commit 5d1a006
-   * - ``fcor_shard``, the new grid above
-     - 0.75%
-     - 0.57% / 0.53%
-     - sign-off's ir check alone on a trial layout of that grid (the second grid trial,
-       committed as 269a07b). The whole run on the new layout is pending.
-   * - ``fcor``, current grid
+     - 0.569% / 0.533%, worst at a clock buffer of the SRAM clocks beside a bank's halo
+     - the shard's whole sign-off run on shard_eco_2
+   * - ``fcor``
      - 2.25%
-     - 5.7% on both rails from the flow's own analysis at SS, with the top's 107 mW fed
-       at the bump patches and the shards left out (not measured by sign-off)
-     - top_route_4
+     - 4.25% / 3.89% (over the share; see the README's open items)
+     - sign-off's ir check on top_eco_2
+
+The drops of the two levels add: the shard's is measured from ideal M6 pins, and the
+top's reaches those pins.
 
 Views
 -----

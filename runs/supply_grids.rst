@@ -150,3 +150,51 @@ specification does, and reads -7.7 ps on 187 descriptor input paths into
 registers (689.0 ps) and passes. The skew cap must be judged on the routed arrivals
 against the port registers' mean, or the alert_ready cone made shorter; neither was done
 in this round.
+
+The new grid brought the top's drop down but not under its share (``signoff run --only
+power,ir`` on top_eco_2, with each shard at its own run's 203.8 mW):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 848 s
+           note: each fcor_shard counts with the 203.8 mW of its own run
+   OPEN  ir           0 of 2 items passed, 1628 s
+     fail drop/VDD: 4.2504 % (at most 2.25), 29.8 mV at u_shard1 (243.978, 106.047)
+     fail drop/VSS: 3.8946 % (at most 2.25), 27.3 mV at u_shard2 (405.258, 105.663)
+   figures: power_mw=1237.9
+
+Both worst points are shard centers: the analysis's voltage file holds one node for each
+shard copy, at its center, and the current map shows the copy's current leaving from there
+along the M6 pin, some 8 mA on each of the pin's first segments. The top's M7 straps of the
+right rail stand 0.8 to 1.3 um from that point, so the drop is set by a short run of a
+0.288 um pin and not by the bump pitch or the M8 and M9 mesh, which is why ``make
+grid-drop`` (whose worst points lay in the center's rows) read so much less. The next grid
+puts a VDD and a VSS M7 strap on each shard's center line. Whether a block's current
+belongs at a single node is a question of the analysis's model, since the shard takes its
+current over 35 M6 pins a rail; that run was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_eco_1 (first grid)
+     - top_eco_2 (present grid)
+   * - Drop, VDD / VSS
+     - 6.24% / 7.72%
+     - 4.25% / 3.89%
+   * - Worst node
+     - 43.7 mV at the center of u_shard5
+     - 29.8 mV at the center of u_shard1
+   * - Global-route overflow (gcell edges)
+     - 16
+     - 5
+   * - Sign-off setup / hold
+     - +5.7 / +5.1 ps
+     - +3.7 / +3.5 ps (after the skew ECO)
+   * - Power at the workload
+     - 1,237.3 mW
+     - 1,237.9 mW
+
+Not run on top_eco_2 in this round: drc (its M8 and M9 are new; a run was started and
+stopped after 112 of its 458 windows had started, to leave the machine to the shard's whole run), lvs,
+gatesim, mutants and the levels check.

@@ -119,6 +119,9 @@ foreach bank [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
 set out [open $::env(REBANK_RECORD) w]
 puts $out "# Rebank record of fcor_shard: read-cycle setup slack of each SRAM bank at the slow corner (ps)."
 puts $out "# Written by flow/scripts/rebank_record.tcl from [file tail $::env(REBANK_ODB)] with parasitics from [file tail $parasitics]."
+if {[info exists ::env(REBANK_COMMIT)] && $::env(REBANK_COMMIT) ne ""} {
+    puts $out "# Written at commit $::env(REBANK_COMMIT) of the project, in the func mode."
+}
 puts $out "# The macros' views are typical only with a 10% derate, so every figure is an estimate."
 puts $out [format "%-52s %-18s %14s %14s" bank macro read_data_ps read_address_ps]
 foreach row $rows {
