@@ -229,7 +229,7 @@ says what is left.
      - serious
      - Core M5 straps at a 2.7 um pitch, and macro M5 straps 0.216 um wide at 1.8 um.
      - The shard's sign-off ir check: 0.57% on VDD and 0.53% on VSS in the whole run on
-       shard_eco_2, whose other checks passed too. Global routing overflows on 2,092 gcell
+       shard_eco_2, which says SIGNOFF PASS. Global routing overflows on 2,092 gcell
        edges (97 on shard_route_6), and detailed routing ends with no marker
        (``runs/supply_grids.rst``).
    * - C2

@@ -20,7 +20,7 @@ fcor,synth_cells,45262
 fcor,timed_endpoints,56768
 fcor,wire_length_um,881808
 fcor_shard,bench_alert_latency_cycles,22
-fcor_shard,bench_cycles,18074
+fcor_shard,bench_cycles,17819
 fcor_shard,bench_flood_desc_per_kcycle,1000
 fcor_shard,bench_flood_stall_cycles,0
 fcor_shard,bench_flood_sweep_stall_cycles,0
@@ -34,7 +34,7 @@ fcor_shard,excepted_endpoints,0
 fcor_shard,exceptions,4
 fcor_shard,hold_slack_ns,0.001177
 fcor_shard,period_ns,0.714
-fcor_shard,power_mw,203.809
+fcor_shard,power_mw,203.821
 fcor_shard,setup_slack_ns,0.004945
 fcor_shard,synth_cells,83375
 fcor_shard,timed_endpoints,84428

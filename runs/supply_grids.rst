@@ -68,7 +68,19 @@ From the shard's whole sign-off run on shard_eco_2 (commit 090649a's tree):
    antenna, rebuilt, levels, faults, record
 
 Every check passed, and the one failure is the pending row that the drop no longer needs.
-The row was removed and the whole run repeated (below).
+The row was removed and the whole run repeated on the bench of commit c63313a (a second
+attempt was stopped by the machine's memory with other runs beside it; the third ran
+alone but for the top's power and ir checks):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4495 s
+   PASS  gatesim      18 of 18 items passed, 4534 s
+   PASS  mutants      2 of 2 items passed, 4945 s
+   SIGNOFF PASS fcor_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its mutant draw caught 26 of 30 and 14 of 20 in control logic; coverage stayed at 99.6%
+of lines and 98.5% of branches.
 
 We did not gate the SRAM clocks, which would cut the current where it is drawn: that is an
 RTL change after the freeze, and the grid alone met the share.
