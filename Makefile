@@ -125,12 +125,16 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 4.5
 ECO_TARGET ?= 3
 ECO_ROUNDS ?= 4
+# Bound on a skewed register's late clock arrival after its port registers' mean (ps); none
+# by default.
+ECO_SKEW_BAND ?=
 
-# $(call eco_stage,LEVEL,PORT_BUFFERS,EXTRA_LEFS,SLOW_LIB,TYPICAL_LIB,FAST_LIB,SKEW_REGISTERS)
+# $(call eco_stage,LEVEL,PORT_BUFFERS,EXTRA_LEFS,SLOW_LIB,TYPICAL_LIB,FAST_LIB,SKEW_REGISTERS,PORT_MEAN)
+# PORT_MEAN = 1 times the functional mode against the port registers' mean as well.
 define eco_stage
 	mkdir -p $(call final_results,$(1)) $(CURDIR)/$(BUILD)/$(1)/logs/asap7/$(1)/eco $(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/eco
 	ECO_SOURCE=$(call orfs_results,$(1)) ECO_RESULTS=$(call final_results,$(1)) \
-	    ECO_REPORTS=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/eco ECO_PORT_BUFFERS=$(2) ECO_SKEW_REGISTERS='$(7)' \
+	    ECO_REPORTS=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/eco ECO_PORT_BUFFERS=$(2) ECO_SKEW_REGISTERS='$(7)' ECO_SKEW_BAND=$(ECO_SKEW_BAND) ECO_PORT_MEAN=$(or $(8),0) \
 	    ECO_SLOW_LIBS='$(call view_libs,SS) $(4)' ECO_TYPICAL_LIBS='$(call view_libs,TT) $(5)' \
 	    ECO_FAST_LIBS='$(call view_libs,FF) $(6)' \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
@@ -168,8 +172,9 @@ final-top: route-top
 	$(call ORFS,fcor) finish
 # At the top, the alert output registers that alert_ready's fan-out still leaves late may take
 # their clock a little later.
+TOP_ECO_PORT_MEAN ?= 0
 eco-top: final-top
-	$(call eco_stage,fcor,1,$(VIEW_DIR)/fcor_shard.lef,$(VIEW_DIR)/fcor_shard_slow.lib,$(VIEW_DIR)/fcor_shard_typical.lib,$(VIEW_DIR)/fcor_shard_fast.lib,u_alert_out.*)
+	$(call eco_stage,fcor,1,$(VIEW_DIR)/fcor_shard.lef,$(VIEW_DIR)/fcor_shard_slow.lib,$(VIEW_DIR)/fcor_shard_typical.lib,$(VIEW_DIR)/fcor_shard_fast.lib,u_alert_out.*,$(TOP_ECO_PORT_MEAN))
 
 # placement reports of the top at SS, and its picture
 TOP_RESULTS = $(call orfs_results,fcor)
@@ -636,28 +641,40 @@ include murphi/model.mk
 bench:
 	signoff run signoff/fcor.toml --only lock,design,bench
 
-# static drop of the top's grid, an estimate of the flow's own analysis
-# Each shard copy draws its own sign-off run's power (SHARD_POWER_W) and the top's cells a
-# vectorless 0.2 toggle rate, at TT from the bump patches. GRID_PDN re-plans the grid first.
+# static drop of the top's grid, the flow's own analysis
+# Each shard copy draws its own sign-off run's power (SHARD_POWER_W), spread by the analysis
+# over the copy's supply pins, and the top's cells a vectorless 0.2 toggle rate, at TT from
+# the bump patches. GRID_PDN re-plans the grid first. It fails above the top's share of the
+# drop (GRID_LIMIT_PCT). It stands in for sign-off's ir check at the top, which draws each
+# copy's current from the middle of its pins (see the README's open items).
 GRID_DIR := $(BUILD)/grid_drop
 SHARD_POWER_W ?= 0.2039
+GRID_LIMIT_PCT ?= 2.25
 GRID_ODB ?= $(TOP_FINAL).odb
-.PHONY: grid-drop
+.PHONY: grid-drop test-grid-drop
 grid-drop:
 	mkdir -p $(GRID_DIR)
+	rm -f $(GRID_DIR)/drop.txt
 	GRID_LIBS='$(call view_libs,TT) $(VIEW_DIR)/fcor_shard_typical.lib $(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz' \
 	    GRID_ODB=$(GRID_ODB) GRID_SDC=flow/sdc/fcor_func.sdc PLATFORM_DIR=$(ASAP7) \
 	    GRID_BLOCK_POWER='fcor_shard $(SHARD_POWER_W)' GRID_REPORT=$(GRID_DIR)/drop.txt \
 	    GRID_PDN=$(GRID_PDN) GRID_POST_PDN=$(GRID_POST_PDN) \
 	    $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/grid_drop.tcl > $(GRID_DIR)/drop.log 2>&1
 	grep -E 'source patches|Percentage drop' $(GRID_DIR)/drop.txt
+	$(PYTHON) scripts/grid_drop_limit.py --report $(GRID_DIR)/drop.txt --limit $(GRID_LIMIT_PCT)
+
+# The estimate must refuse a grid far too thin for the strip.
+test-grid-drop:
+	! $(MAKE) --no-print-directory grid-drop GRID_DIR=$(BUILD)/grid_drop_sparse \
+	    GRID_PDN=$(CURDIR)/tests/cases/sparse_top_pdn.tcl GRID_POST_PDN=$(CURDIR)/flow/scripts/top_bumps.tcl
+	grep -q 'over the limit' $(BUILD)/grid_drop_sparse/limit.txt
 
 # Sign-off from a clean checkout: both levels to GDS with their ECO stages, the shard's
 # views, a whole sign-off run of the shard and then of the top (whose levels check reads the
 # shard's report), and the project's own checks on the final layouts. Every step runs; the
 # target fails unless both levels say SIGNOFF PASS and every own check passes.
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
-OWN_SIGNOFF_CHECKS := scan-sim-shard scan-sim-top xcheck flat-timing port-skew check-utilization check-channels \
+OWN_SIGNOFF_CHECKS := scan-sim-shard scan-sim-top xcheck flat-timing port-skew grid-drop check-utilization check-channels \
     check-cell-mix-layout check-withdrawn check-floorplan check-top-floorplan rebank-record views check-views
 .PHONY: signoff layouts
 layouts:

@@ -27,9 +27,22 @@ if {[info exists ::env(ECO_CHECK_CORNER)]} {
   }
   read_db $::env(ECO_CHECK_ODB)
   read_spef $::env(ECO_CHECK_SPEF)
-  set ::clock_tree_built 1
-  source [string map [list _func.sdc _$::env(ECO_CHECK_MODE).sdc] $::env(FCOR_FLOW_SDC)]
-  set_propagated_clock [all_clocks]
+  if {$::env(ECO_CHECK_REFERENCE) eq "ports"} {
+    # port budgets from the mean arrival at the port registers, as the specification
+    # counts them (sign-off's SDC counts them from every register of the clock)
+    set ::clock_tree_built 0
+    source [string map [list _func.sdc _$::env(ECO_CHECK_MODE).sdc] $::env(FCOR_FLOW_SDC)]
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    source $::env(FLOW_SCRIPTS)/port_registers.tcl
+    dict for {clock anchor} [port_delays_at_port_mean [file rootname $::env(ECO_CHECK_OUT)]] {
+      puts [format "eco: %s port registers' mean %.1f ps, reference %s" $clock {*}$anchor]
+    }
+  } else {
+    set ::clock_tree_built 1
+    source [string map [list _func.sdc _$::env(ECO_CHECK_MODE).sdc] $::env(FCOR_FLOW_SDC)]
+    set_propagated_clock [all_clocks]
+  }
   read_spef $::env(ECO_CHECK_SPEF)
   set out [open $::env(ECO_CHECK_OUT) w]
   foreach side {max min} {
@@ -77,11 +90,19 @@ set_propagated_clock [all_clocks]
 # sign-off times one corner a session, and single port paths then read up to 2 ps apart.
 # Each round therefore times the layout again in one session a corner and mode, and the
 # difference at each endpoint is added to the slack of every path that ends there.
+# The SDC's reference is the register nearest the mean over all of the clock's registers,
+# while the specification (and make flat-timing) counts the port budgets from the mean of
+# the port registers; the functional mode is timed against both, and each endpoint takes
+# the lower slack.
 set checks {}
 foreach mode {func shift} {
   foreach corner {slow typical fast} {
-    if {$mode eq "func" || $corner ne "slow"} {
-      lappend checks $mode $corner
+    if {$mode eq "func" && $::env(ECO_PORT_MEAN)} {
+      lappend checks $mode $corner sdc $mode $corner ports
+    } elseif {$mode eq "func"} {
+      lappend checks $mode $corner sdc
+    } elseif {$corner ne "slow"} {
+      lappend checks $mode $corner sdc
     }
   }
 }
@@ -89,32 +110,35 @@ proc signoff_view {label} {
   set odb $::env(ECO_REPORTS)/5_4_eco_$label.odb
   write_db $odb
   set jobs {}
-  foreach {mode corner} $::checks {
-    set out $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_$corner
-    lappend jobs "env ECO_CHECK_MODE=$mode ECO_CHECK_CORNER=$corner ECO_CHECK_ODB=$odb\
-      ECO_CHECK_SPEF=$::env(ECO_REPORTS)/5_4_eco_$label.spef ECO_CHECK_OUT=$out.txt\
+  foreach {mode corner reference} $::checks {
+    set out $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_${corner}_$reference
+    lappend jobs "env ECO_CHECK_MODE=$mode ECO_CHECK_CORNER=$corner ECO_CHECK_REFERENCE=$reference\
+      ECO_CHECK_ODB=$odb ECO_CHECK_SPEF=$::env(ECO_REPORTS)/5_4_eco_$label.spef ECO_CHECK_OUT=$out.txt\
       $::env(ECO_SHELL) -threads 1 -exit $::env(FLOW_SCRIPTS)/eco.tcl > $out.log 2>&1 &"
   }
   exec sh -c "[join $jobs \n]\nwait"
   file delete $odb
   array unset ::offset
   set met 1
-  foreach {mode corner} $::checks {
-    set file [open $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_$corner.txt]
+  foreach {mode corner reference} $::checks {
+    set file [open $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_${corner}_$reference.txt]
     set lines [split [string trim [read $file]] \n]
     close $file
     if {[lindex $lines end] ne "end"} {
-      error "timing of $mode at $corner ended early"
+      error "timing of $mode at $corner against the $reference reference ended early"
     }
     foreach line $lines {
       lassign $line kind side slack name
       if {$kind eq "worst"} {
-        puts [format "eco: %s %s %s %s %.2f" $label $mode $corner $side $slack]
+        puts [format "eco: %s %s %s %s %s %.2f" $label $mode $corner $reference $side $slack]
         if {($side eq "max" && $corner eq "slow" || $side eq "min" && $corner in $::hold_corners) && $slack < $::target} {
           set met 0
         }
       } elseif {$kind eq "end" && $mode eq "func"} {
-        set ::signoff($corner,$side,$name) $slack
+        set key $corner,$side,$name
+        if {![info exists ::signoff($key)] || $slack < $::signoff($key)} {
+          set ::signoff($key) $slack
+        }
       }
     }
   }
@@ -168,8 +192,11 @@ proc hold_slack {args} {
 
 # skew buffers: the worst setup into a group of registers, and the worst of their hold and of
 # the paths that they launch
-# The candidates run from the fastest; the cap keeps the registers well inside their 35.7 ps
-# band, which they start within -12 to +7 ps of.
+# The candidates run from the fastest, and the cap bounds the setup that one buffer may gain.
+# ECO_SKEW_BAND, where set, also bounds each skewed register's late clock arrival at the slow
+# corner, counted from the mean over its clock's port registers (ps). Routing moved the
+# arrivals by up to 2.3 ps beyond the band, which sign-off's clocks check holds to 5% of the
+# period (35.7 ps).
 set skew_buffers {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
                   BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set skew_cap 22.0
@@ -183,6 +210,46 @@ proc skew_setup {data_pins} {
   set worst 1e6
   foreach pin $data_pins {
     set worst [expr {min($worst, [path_slack max slow -to [get_pins $pin]])}]
+  }
+  return $worst
+}
+set skew_band 1e9
+if {[info exists ::env(ECO_SKEW_BAND)] && $::env(ECO_SKEW_BAND) ne ""} {
+  set skew_band $::env(ECO_SKEW_BAND)
+}
+set skew_headroom 10.0
+set port_clock_pins {}
+set port_clock_of {}
+if {[info exists ::env(ECO_SKEW_REGISTERS)] && $::env(ECO_SKEW_REGISTERS) ne ""} {
+  source $::env(FLOW_SCRIPTS)/port_registers.tcl
+  dict for {name entry} [port_registers] {
+    lassign $entry pin clock group
+    dict lappend port_clock_pins $clock $pin
+    dict set port_clock_of [file dirname $name] $clock
+  }
+  dict for {clock pins} $port_clock_pins {
+    puts "eco: [llength $pins] port registers of $clock"
+  }
+}
+# the latest of the registers' late clock arrivals, less the mean over their clock's port
+# registers (ps)
+proc skew_offset {registers} {
+  set worst -1e9
+  foreach register $registers {
+    # A register that is no port register is held to the band of the clock with the most
+    # port registers.
+    if {[dict exists $::port_clock_of $register]} {
+      set pins [dict get $::port_clock_pins [dict get $::port_clock_of $register]]
+    } else {
+      set pins {}
+      dict for {clock clock_pins} $::port_clock_pins {
+        if {[llength $clock_pins] > [llength $pins]} {
+          set pins $clock_pins
+        }
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+    set worst [expr {max($worst, [get_property [get_pins $register/CLK] arrival_max_rise] - $mean)}]
   }
   return $worst
 }
@@ -363,7 +430,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       foreach candidate [lrange $::skew_buffers [expr {[lsearch $::skew_buffers $original] + 1}] end] {
         replace_cell $buffer_name $candidate
         set slack [skew_setup $data_pins]
-        if {$slack - $before > $::skew_step || [{*}$keep] < $floor} {
+        if {$slack - $before > $::skew_step || [{*}$keep] < $floor || [skew_offset $registers] > $::skew_band} {
           continue
         }
         if {$slack > $best_slack + 0.1} {
@@ -391,6 +458,11 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $register
     }
     dict for {net registers} $groups {
+      set late_by [skew_offset $registers]
+      if {$late_by > $::skew_band - $::skew_headroom} {
+        puts "eco: round $round, [llength $registers] registers on $net already [format %.1f $late_by] ps after their port registers' mean, not skewed"
+        continue
+      }
       set clock_pins [get_pins [lmap register $registers {string cat $register /CLK}]]
       set data_pins [lmap register $registers {string cat $register /D}]
       set keep [list skew_keep $registers]
@@ -407,7 +479,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       foreach candidate $::skew_buffers {
         replace_cell [$inst getName] $candidate
         set slack [skew_setup $data_pins]
-        if {$slack - $before > $::skew_cap || [{*}$keep] < $floor} {
+        if {$slack - $before > $::skew_cap || [{*}$keep] < $floor || [skew_offset $registers] > $::skew_band} {
           continue
         }
         if {$best eq "" || ($best_slack < $setup_margin && $slack > $best_slack + 0.1)} {
@@ -426,7 +498,8 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
       }
       dict set skew_groups [$inst getName] $registers
 
-      puts "eco: round $round, [llength $registers] registers on $net skewed by $best, setup [format %.2f $best_slack]"
+      puts "eco: round $round, [llength $registers] registers on $net skewed by $best, setup [format %.2f $best_slack],\
+        [format %.1f [skew_offset $registers]] ps after their port registers' mean"
       incr skew_changes
     }
 

@@ -106,3 +106,68 @@ proc unannotated_drivers {} {
     }
     return $missing
 }
+
+# Port delays against the specification's reference
+# The SDC's at_mean_arrival takes the mean over every register of the clock, where the
+# specification counts port budgets from the mean arrival at the port registers. With the
+# SDC read as before the tree (its port delays without a reference pin) and the clocks
+# propagated, each port delay is read again against the port register nearest that mean
+# (midway between early and late arrival). write_sdc gives one line for each port, clock
+# and side, marked -add_delay; the lines are read again without that flag, so that each
+# replaces the delay without a reference pin. Returns {clock {mean ps reference pin}}.
+proc port_delays_at_port_mean {stem {skip {}}} {
+    set port_clocks [dict create]
+    dict for {name entry} [port_registers $skip] {
+        lassign $entry pin clock group
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "port_delays_at_port_mean: no clock arrival at $name"
+        }
+        dict lappend port_clocks $clock [list [expr {($early + $late) / 2.0}] $name]
+    }
+    if {![dict size $port_clocks]} {
+        error "port_delays_at_port_mean: no port register found"
+    }
+    set anchors [dict create]
+    dict for {clock entries} $port_clocks {
+        set times [lmap entry $entries {lindex $entry 0}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set ranked [lmap entry $entries {list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry}]
+        dict set anchors $clock [list $mean [lindex [lsort -real -index 0 [lsort -index 2 $ranked]] 0 2]]
+    }
+    write_sdc $stem.before.sdc
+    set source [open $stem.before.sdc]
+    set lines [lsearch -all -inline -regexp [split [read $source] "\n"] {^set_(in|out)put_delay }]
+    close $source
+    if {![llength $lines]} {
+        error "port_delays_at_port_mean: the SDC sets no port delay"
+    }
+    set out [open $stem.ports.sdc w]
+    foreach line $lines {
+        if {![regexp {^(set_\w+ \S+ \-clock \[get_clocks \{([^\}]+)\}\]) (.*) \-add_delay (.*)$} $line -> head clock middle tail]
+            || [string match "*-reference_pin*" $line]} {
+            error "port_delays_at_port_mean: a port delay not as written before the tree: $line"
+        }
+        if {![dict exists $anchors $clock]} {
+            error "port_delays_at_port_mean: no port register is clocked by $clock: $line"
+        }
+        puts $out "$head -reference_pin \[get_pins \{[lindex [dict get $anchors $clock] 1]\}\] $middle $tail"
+    }
+    close $out
+    read_sdc $stem.ports.sdc
+    write_sdc $stem.after.sdc
+    set source [open $stem.after.sdc]
+    set after [lsearch -all -inline -regexp [split [read $source] "\n"] {^set_(in|out)put_delay }]
+    close $source
+    foreach line $after {
+        if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].* \-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]
+            || $pin ne [lindex [dict get $anchors $clock] 1]} {
+            error "port_delays_at_port_mean: a port delay is not against its clock's reference: $line"
+        }
+    }
+    if {[llength $after] != [llength $lines]} {
+        error "port_delays_at_port_mean: [llength $lines] port delays were read again, and [llength $after] are set"
+    }
+    return $anchors
+}
