@@ -65,6 +65,18 @@ reset_x_sim = (cd $(1) && timeout $(RESET_X_WALL_S) $(POPPY) sim -f files.f --to
     --seed $(RESET_X_SEED) --timescale 1ns/1ps -nospecify --threads $(RESET_X_THREADS) \
     --build-threads $(RESET_X_THREADS) > sim.log 2>&1; echo $$? > sim.exit)
 
+# four-state bench run on netlists
+# $(call netlist_bench_sim,DIR,BENCH,PLUSARGS) runs the bench on the files in DIR/files.f from an
+# unknown start state at zero delay (no specify timing), and leaves DIR/sim.log, the exit code in
+# DIR/sim.exit and the wall time in DIR/sim.seconds. An $error in the bench gives exit 1.
+NETLIST_BENCH_THREADS ?= 4
+NETLIST_BENCH_SEED ?= 1
+NETLIST_BENCH_WALL_S ?= 1800
+netlist_bench_sim = (cd $(1) && start=$$(date +%s) && { timeout $(NETLIST_BENCH_WALL_S) $(POPPY) sim -f files.f \
+    --top $(2) --seed $(NETLIST_BENCH_SEED) --timescale 1ns/1ps -nospecify --threads $(NETLIST_BENCH_THREADS) \
+    --build-threads $(NETLIST_BENCH_THREADS) $(3) > sim.log 2>&1; echo $$? > sim.exit; } \
+    && echo $$(($$(date +%s) - start)) > sim.seconds)
+
 # equivalence
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 900
