@@ -355,6 +355,72 @@ test-xcheck: $(XCHECK_CELLS) $(XCHECK_SHARD_NETLIST)
 	$(call reset_x_fail,test_shard_netlist_unreset_init_done,reset_x_shard_tb,$(XCHECK_CASES)/fcor_shard_unreset_init_done.v)
 	grep -q 'reset_x: fcor_shard: init_done is x in cycle 1 after reset' $(XCHECK_DIR)/test_shard_netlist_unreset_init_done/sim.log
 
+# top-level bench on the final netlists of both levels
+# The top's final netlist, with the shard's final netlist in its six copies, runs the bench's
+# workload, flood and latency runs in four states from an unknown start, at zero delay (no SDF
+# and no specify timing). The cells are the reset check's Liberty models. The bench's own
+# compares let an unknown value pass, so tb/routed binds a check of the top's ports in. Every
+# run goes ahead, and the target fails if a run fails, prints no FIGURE line or misses its
+# target. Both netlists are make variables:
+#   make routed-bench ROUTED_TOP_NETLIST=TOP.v ROUTED_SHARD_NETLIST=SHARD.v
+ROUTED_BENCH := $(BUILD)/routed_bench
+ROUTED_TOP_NETLIST ?= $(TOP_FINAL).v
+ROUTED_SHARD_NETLIST ?= $(SHARD_FINAL).v
+ROUTED_BENCH_RUNS := workload flood latency
+ROUTED_BENCH_MODELS := $(XCHECK_CELLS) tb/scan/scan_kit_cells.sv $(MACRO_RTL) rtl/common/fcor_pkg.sv
+ROUTED_BENCH_FILES := tb/fcor_tb_pkg.sv tb/fcor_tb.sv tb/routed/fcor_port_x_check.sv
+ROUTED_BENCH_TEST := $(ROUTED_BENCH)/test
+
+# $(call routed_bench_run,DIR,TOP_NETLIST,RUN) runs one run in DIR and shows its result lines.
+routed_bench_run = rm -rf $(1) && mkdir -p $(1) \
+    && realpath -e $(ROUTED_BENCH_MODELS) $(ROUTED_SHARD_NETLIST) $(2) $(ROUTED_BENCH_FILES) > $(1)/files.f \
+    && $(call netlist_bench_sim,$(1),fcor_tb,+test=$(3) +cases=$(CURDIR)/tests/cases) \
+    && { grep -h '^FIGURE\|^BENCH PASS\|^BENCH FAIL\|^port_x' $(1)/sim.log | head -n 8; \
+         echo "routed bench: $(3): exit $$(cat $(1)/sim.exit), $$(cat $(1)/sim.seconds) s"; }
+
+# $(call routed_bench_figures,CASE_DIR,TOP_NETLIST,RUNS) judges the runs in CASE_DIR/RUN.
+routed_bench_figures = $(PYTHON) scripts/bench_figures.py $(foreach run,$(3),--run $(run) $(1)/$(run)) \
+    --netlist top $(2) --netlist shard $(ROUTED_SHARD_NETLIST) --report $(1)/figures.txt
+
+.PHONY: routed-bench test-routed-bench
+
+routed-bench: $(XCHECK_CELLS)
+	status=0; \
+	for run in $(ROUTED_BENCH_RUNS); do \
+	    $(call routed_bench_run,$(ROUTED_BENCH)/final/$$run,$(ROUTED_TOP_NETLIST),$$run) || status=1; \
+	done; \
+	$(call routed_bench_figures,$(ROUTED_BENCH)/final,$(ROUTED_TOP_NETLIST),$(ROUTED_BENCH_RUNS)) || status=1; \
+	exit $$status
+
+# The check must refuse the latency run on the top with the buffer at alert_data[17] made an
+# inverter, and with that port left undriven (an unknown value that the port check names),
+# and the figures of the unchanged run with the worst latency at 25 or its FIGURE line gone.
+# The unchanged netlists must pass first, so that each refusal is down to its change.
+test-routed-bench: $(XCHECK_CELLS)
+	mkdir -p $(ROUTED_BENCH_TEST)
+	$(call routed_bench_run,$(ROUTED_BENCH_TEST)/good/latency,$(ROUTED_TOP_NETLIST),latency)
+	$(call routed_bench_figures,$(ROUTED_BENCH_TEST)/good,$(ROUTED_TOP_NETLIST),latency)
+	for change in invert cut; do \
+	    $(PYTHON) scripts/change_port_gate.py --netlist $(ROUTED_TOP_NETLIST) --port 'alert_data[17]' --change $$change \
+	        --out $(ROUTED_BENCH_TEST)/fcor_$$change.v || exit 1; \
+	    $(call routed_bench_run,$(ROUTED_BENCH_TEST)/$$change/latency,$(ROUTED_BENCH_TEST)/fcor_$$change.v,latency) || exit 1; \
+	    $(call routed_bench_figures,$(ROUTED_BENCH_TEST)/$$change,$(ROUTED_BENCH_TEST)/fcor_$$change.v,latency) \
+	        > /dev/null; test $$? -eq 1 || exit 1; \
+	done
+	grep -E '^latency +bench verdict +no BENCH PASS' $(ROUTED_BENCH_TEST)/invert/figures.txt
+	grep -E '^latency +unknown port samples +[1-9][0-9]* +0 +FAIL' $(ROUTED_BENCH_TEST)/cut/figures.txt
+	grep -m 1 'port_x: alert_data is unknown' $(ROUTED_BENCH_TEST)/cut/latency/sim.log
+	rm -rf $(ROUTED_BENCH_TEST)/late $(ROUTED_BENCH_TEST)/silent
+	mkdir -p $(ROUTED_BENCH_TEST)/late $(ROUTED_BENCH_TEST)/silent
+	cp -r $(ROUTED_BENCH_TEST)/good/latency $(ROUTED_BENCH_TEST)/late/
+	cp -r $(ROUTED_BENCH_TEST)/good/latency $(ROUTED_BENCH_TEST)/silent/
+	sed -i 's/^FIGURE alert_latency_cycles .*/FIGURE alert_latency_cycles 25/' $(ROUTED_BENCH_TEST)/late/latency/sim.log
+	sed -i '/^FIGURE alert_latency_cycles /d' $(ROUTED_BENCH_TEST)/silent/latency/sim.log
+	$(call routed_bench_figures,$(ROUTED_BENCH_TEST)/late,$(ROUTED_TOP_NETLIST),latency) > /dev/null; test $$? -eq 1
+	grep -E '^latency +alert_latency_cycles +25 +<= 24 +FAIL' $(ROUTED_BENCH_TEST)/late/figures.txt
+	$(call routed_bench_figures,$(ROUTED_BENCH_TEST)/silent,$(ROUTED_TOP_NETLIST),latency) > /dev/null; test $$? -eq 1
+	grep -E '^latency +alert_latency_cycles +no FIGURE line' $(ROUTED_BENCH_TEST)/silent/figures.txt
+
 # constraints before routing
 early:
 	signoff run signoff/fcor_shard.toml --early $(BUILD)/fcor_shard/synth/fcor_shard.v
@@ -674,7 +740,7 @@ test-grid-drop:
 # shard's report), and the project's own checks on the final layouts. Every step runs; the
 # target fails unless both levels say SIGNOFF PASS and every own check passes.
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
-OWN_SIGNOFF_CHECKS := scan-sim-shard scan-sim-top xcheck flat-timing port-skew grid-drop check-utilization check-channels \
+OWN_SIGNOFF_CHECKS := scan-sim-shard scan-sim-top xcheck routed-bench flat-timing port-skew grid-drop check-utilization check-channels \
     check-cell-mix-layout check-withdrawn check-floorplan check-top-floorplan rebank-record views check-views
 .PHONY: signoff layouts
 layouts:
