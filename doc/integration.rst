@@ -332,8 +332,10 @@ analysed again. The specification, section IR drop, derives the pitch and the wi
      - the shard's whole sign-off run on shard_eco_2
    * - ``fcor``
      - 2.25%
-     - 4.25% / 3.89% (over the share; see the README's open items)
-     - sign-off's ir check on top_eco_2
+     - 1.52% / 1.67%, each shard copy's current spread over its pins; 4.25% / 3.89% in
+       sign-off's analysis, which draws it at the middle of the pins (see the README's open
+       items)
+     - ``make grid-drop`` and sign-off's ir check on top_eco_2
 
 The drops of the two levels add: the shard's is measured from ideal M6 pins, and the
 top's reaches those pins.

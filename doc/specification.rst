@@ -1008,7 +1008,16 @@ over the macros, the shard read 0.57% on VDD and 0.53% on VSS in a trial layout.
    * - Top
      - 2.25% (15.8 mV at 0.7 V)
      - 6.24% VDD, 7.72% VSS (top_eco_1, sign-off)
-     - 1.68% VDD, 1.67% VSS (make grid-drop on the first layout's placement, estimate)
+     - 1.52% VDD, 1.67% VSS (make grid-drop on top_eco_2); 4.25% VDD, 3.89% VSS in
+       sign-off's analysis of top_eco_2
+
+Sign-off's drop analysis draws a shard copy's whole current at the middle of each of the
+copy's M6 supply pins, so at the top its worst points are the copies' center lines, where
+each copy's 290 mA a rail crowds onto one short run of pin and then spreads sideways on M8.
+A grid built for that line (M7 straps astride it, bump columns 5.5 um beside it) brought
+the reading to 3.12% and 2.63%, which no strap within the kit's widths brings under 2.25%.
+The flow's own analysis spreads each copy's current over its pins, as the copy draws it,
+and ``make grid-drop`` judges the top's share with it.
 
 Verification
 ------------

@@ -62,3 +62,7 @@ shard_route_7,fcor_shard,2,final (grid of commit 269a07b),,,,-12.0,-260.5,4.6,20
 shard_eco_2,fcor_shard,2,ECO stage on shard_route_7 (two rounds),,15284,69.5,4.9,0.0,1.2,,0,10.4,,
 top_route_6,fcor,2,final (grid of commit 377132f on the views of shard_eco_2),,,,-12.1,-1289.8,4.9,5,0,,,
 top_eco_2,fcor,2,ECO stage on top_route_6 (four rounds with 64 skew buffers; commit 4e52b20),,,68.8,3.7,0.0,3.5,,0,11.5,,
+top_route_7,fcor,2,final (shard-centered M7 straps and bump columns; not kept),,,,-26.4,,-14.4,,,,,
+top_eco_7,fcor,2,ECO stage on top_route_7 (four rounds; not kept),,,,-9.9,,-3.7,,,,,
+top_eco_3,fcor,2,ECO stage on top_route_6 with the skew bounded at 32 ps and port-mean timing (not kept),,,,-4.6,,,,,,,
+top_eco_2,fcor,2,top_route_6 and its ECO stage rebuilt at commit 1eb44c1 (same DEF),,,68.8,3.7,0.0,3.5,,,11.5,,
