@@ -66,3 +66,5 @@ top_route_7,fcor,2,final (shard-centered M7 straps and bump columns; not kept),,
 top_eco_7,fcor,2,ECO stage on top_route_7 (four rounds; not kept),,,,-9.9,,-3.7,,,,,
 top_eco_3,fcor,2,ECO stage on top_route_6 with the skew bounded at 32 ps and port-mean timing (not kept),,,,-4.6,,,,,,,
 top_eco_2,fcor,2,top_route_6 and its ECO stage rebuilt at commit 1eb44c1 (same DEF),,,68.8,3.7,0.0,3.5,,,11.5,,
+shard_eco_2,fcor_shard,2,rebuilt from a clean checkout of commit 2eebc4d (same DEF),,,69.5,4.9,0.0,1.2,,,10.4,1086,
+top_eco_2,fcor,2,rebuilt from a clean checkout of commit 2eebc4d (same DEF),,,68.8,3.7,0.0,3.5,,,11.5,1056,
