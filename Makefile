@@ -86,21 +86,20 @@ $(VIEW_DIR)/fcor_shard_%.lib: $(SHARD_VIEW_ODB) flow/scripts/shard_views.tcl flo
 	    VIEW_SDC=flow/sdc/fcor_shard_func.sdc VIEW_LIBS='$(call view_libs,$(VIEW_CORNER_$*))' FLOW_HOME=$(FLOW_HOME) \
 	    $(PNR_SHELL) -exit flow/scripts/shard_views.tcl > $(VIEW_DIR)/fcor_shard_$*.log 2>&1
 
-# outline of the shard and the center region, from both levels' synthesized areas
-$(BUILD)/fcor_shard/outline.mk: flow/scripts/outline.py $(BUILD)/fcor_shard/synth/fcor_shard.cells.txt $(BUILD)/fcor/synth/fcor.cells.txt
+# The outline of both levels is fixed at RTL freeze (flow/fcor_shard/outline.mk,
+# flow/fcor/outline.mk). make outline derives it again from the present synthesis into
+# $(BUILD)/outline, for comparison only.
+.PHONY: outline
+outline: $(BUILD)/fcor_shard/synth/fcor_shard.cells.txt $(BUILD)/fcor/synth/fcor.cells.txt
+	mkdir -p $(BUILD)/outline
 	$(PYTHON) flow/scripts/outline.py --shard $(BUILD)/fcor_shard/synth/fcor_shard.cells.txt \
-	    --top $(BUILD)/fcor/synth/fcor.cells.txt --kit $(KIT_DIR) --out $@
+	    --top $(BUILD)/fcor/synth/fcor.cells.txt --kit $(KIT_DIR) --out $(BUILD)/outline/fcor_shard.mk --top-out $(BUILD)/outline/fcor.mk
 
-place-shard: lib $(BUILD)/fcor_shard/outline.mk
+place-shard: lib
 	$(call ORFS_COPY,fcor_shard) synth
 	$(call ORFS,fcor_shard) place
 	$(call ORFS,fcor_shard) place_repair_timing
 	$(call stage_defs,fcor_shard)
-
-# outline of the top strip, from the same areas
-$(BUILD)/fcor/outline.mk: flow/scripts/outline.py $(BUILD)/fcor_shard/synth/fcor_shard.cells.txt $(BUILD)/fcor/synth/fcor.cells.txt
-	$(PYTHON) flow/scripts/outline.py --shard $(BUILD)/fcor_shard/synth/fcor_shard.cells.txt \
-	    --top $(BUILD)/fcor/synth/fcor.cells.txt --kit $(KIT_DIR) --out $(BUILD)/fcor/shard_outline.mk --top-out $@
 
 # clock tree, routing and the final stages of the shard
 # The clock tree starts from the repaired placement (3_6), which the flow's own stage order
@@ -152,7 +151,7 @@ eco-shard: final-shard
 	$(call eco_stage,fcor_shard,1)
 
 # The top places the shards from their trial views (make shard-views).
-place-top: lib $(BUILD)/fcor/outline.mk $(SHARD_VIEWS)
+place-top: lib $(SHARD_VIEWS)
 	$(call ORFS_COPY,fcor) synth
 	$(call ORFS,fcor) place
 	$(call ORFS,fcor) place_repair_timing

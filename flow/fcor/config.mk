@@ -25,8 +25,8 @@ export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fcor_shard/results/asap7/fcor_shard
 export SDC_FILE = $(PROJECT_DIR)/flow/sdc/fcor_func.sdc
 
 # floorplan
-# The strip comes from both levels' synthesized areas (flow/scripts/outline.py).
-include $(PROJECT_DIR)/build/fcor/outline.mk
+# The strip, fixed at RTL freeze (flow/fcor/outline.mk, from flow/scripts/outline.py).
+include $(PROJECT_DIR)/flow/fcor/outline.mk
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/top_scan_swap.tcl
 

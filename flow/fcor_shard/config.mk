@@ -21,8 +21,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export SDC_FILE = $(PROJECT_DIR)/flow/sdc/fcor_shard_func.sdc
 
 # floorplan
-# The outline comes from the synthesized area at 63% utilization (flow/scripts/outline.py).
-include $(PROJECT_DIR)/build/fcor_shard/outline.mk
+# The outline, fixed at RTL freeze from the synthesized area at 63% utilization
+# (flow/fcor_shard/outline.mk, from flow/scripts/outline.py).
+include $(PROJECT_DIR)/flow/fcor_shard/outline.mk
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/shard_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 
