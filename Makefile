@@ -706,6 +706,12 @@ include murphi/model.mk
 bench:
 	signoff run signoff/fcor.toml --only lock,design,bench
 
+# the top's unit bench, against a behavioural shard, at both lane counts
+.PHONY: unit-top
+unit-top:
+	tb/unit/top/run.sh 2
+	tb/unit/top/run.sh 1
+
 # static drop of the top's grid, the flow's own analysis
 # Each shard copy draws its own sign-off run's power (SHARD_POWER_W), spread by the analysis
 # over the copy's supply pins, and the top's cells a vectorless 0.2 toggle rate, at TT from
@@ -734,13 +740,35 @@ test-grid-drop:
 	    GRID_PDN=$(CURDIR)/tests/cases/sparse_top_pdn.tcl GRID_POST_PDN=$(CURDIR)/flow/scripts/top_bumps.tcl
 	grep -q 'over the limit' $(BUILD)/grid_drop_sparse/limit.txt
 
+# M4 width rules at the SRAMs with their LEF pins drawn, which the sign-off deck leaves out at
+# the top (its SRAMs inside the shards are black boxes). A pin that no wire reaches is the
+# macro's own geometry and is listed apart.
+MACRO_DRC := $(BUILD)/macro-pin-drc
+MACRO_DRC_LEFS := $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+.PHONY: drc-macro-pins test-drc-macro-pins
+drc-macro-pins:
+	mkdir -p $(MACRO_DRC)
+	$(PYTHON) scripts/macro_pin_drc.py --gds $(call final_results,fcor_shard)/6_final.gds \
+	    --lef $(MACRO_DRC_LEFS) --report $(MACRO_DRC)/fcor_shard.txt
+	$(PYTHON) scripts/macro_pin_drc.py --gds $(call final_results,fcor)/6_final.gds \
+	    --lef $(MACRO_DRC_LEFS) --report $(MACRO_DRC)/fcor.txt
+
+# Without the pins every landing pad stands alone and must break M4.W.3.
+test-drc-macro-pins:
+	mkdir -p $(MACRO_DRC)
+	$(PYTHON) scripts/macro_pin_drc.py --gds $(call final_results,fcor)/6_final.gds --lef $(MACRO_DRC_LEFS) \
+	    --report $(MACRO_DRC)/fcor_no_pins.txt --no-pins > $(MACRO_DRC)/fcor_no_pins.log; test $$? -eq 1
+	grep -q "^FAIL  macro pin DRC: .*M4.W.3 [1-9]" $(MACRO_DRC)/fcor_no_pins.log
+	grep -q "^M4.W.3 " $(MACRO_DRC)/fcor_no_pins.txt
+
 # Sign-off from a clean checkout: both levels to GDS with their ECO stages, the shard's
 # views, a whole sign-off run of the shard and then of the top (whose levels check reads the
 # shard's report), and the project's own checks on the final layouts. Every step runs; the
 # target fails unless both levels say SIGNOFF PASS and every own check passes.
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 OWN_SIGNOFF_CHECKS := scan-sim-shard scan-sim-top xcheck routed-bench flat-timing port-skew grid-drop check-utilization check-channels \
-    check-cell-mix-layout check-withdrawn check-floorplan check-top-floorplan rebank-record views check-views
+    check-cell-mix-layout check-withdrawn check-floorplan check-top-floorplan rebank-record views check-views \
+    drc-macro-pins test-drc-macro-pins unit-top
 .PHONY: signoff layouts
 layouts:
 	$(MAKE) synth-shard

@@ -1,18 +1,31 @@
 #!/bin/sh
 # Build and run the top-level unit bench in Verilator.
-# Usage: run.sh LANES SHARD_DIR [TEST ...]; SHARD_DIR holds fcor_shard.sv.
+# Usage: run.sh [LANES [SHARD_DIR [TEST ...]]]; SHARD_DIR holds fcor_shard.sv (default stand_in).
 # VERILATOR_EXTRA and RUN_EXTRA add options, BUILD_SUFFIX names a separate build folder.
 set -e
-lanes=$1
-shard_dir=$2
-shift 2
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+lanes=${1:-2}
+shard_dir=${2:-$root/tb/unit/top/stand_in}
+if [ $# -ge 2 ]; then
+    shift 2
+else
+    shift $#
+fi
 build=$root/build/top/unit_lanes$lanes${BUILD_SUFFIX:-}
 mkdir -p "$build"
+
+# The shard takes its lane count from the package, so a one-lane run builds a copy of it.
+package=$root/rtl/common/fcor_pkg.sv
+if ! grep -q "localparam int LANES *= *$lanes;" "$package"; then
+    sed "s/\(localparam int LANES *= *\)[0-9]*;/\1$lanes;/" "$package" > "$build/fcor_pkg.sv"
+    grep -q "localparam int LANES *= *$lanes;" "$build/fcor_pkg.sv" || { echo "no LANES constant in $package"; exit 1; }
+    package=$build/fcor_pkg.sv
+fi
+
 verilator --binary --timing -j 4 $VERILATOR_EXTRA -Wno-fatal -Wno-lint -Wno-style \
     --top-module fcor_top_tb -GLANES="$lanes" -Mdir "$build" -o fcor_top_tb \
     "$root/tb/unit/top/lint.vlt" \
-    "$root/rtl/common/fcor_pkg.sv" \
+    "$package" \
     "$root/rtl/common/fcor_sync2.sv" \
     "$root/rtl/common/fcor_reset_sync.sv" \
     "$root/rtl/common/fcor_icg.sv" \
