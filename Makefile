@@ -511,8 +511,11 @@ test-top-floorplan:
 	grep "^FAIL  shard orientations" $(OWN_TESTS)/top_floorplan.log
 
 # timing across the hierarchy, at the ports and in the SRAM read cycle
-# Each reads the routed layouts (6_final.odb, .v and .spef of the flow's final stage) and
-# fails on a miss. The reports go to $(TIMING_DIR); the rebank record is kept in runs/.
+# Each reads the routed layouts (6_final.odb and .v of the flow's final stage) and fails on a
+# miss. Flat timing and port skew take the parasitics of the hand-off views, extracted as in
+# the ECO stage with sign-off's cut resistances (tools/README.rst), since the flow's own final
+# SPEF read one top path 8.9 ps under sign-off (top_eco_8). The reports go to $(TIMING_DIR);
+# the rebank record is kept in runs/.
 TIMING_DIR := $(BUILD)/timing
 TIMING_THREADS ?= 4
 SHARD_FINAL = $(call final_results,fcor_shard)/6_final
@@ -524,15 +527,15 @@ REBANK_RECORD ?= runs/rebank_record.txt
 # $(call flat_timing,CORNER,LIBERTY_CORNER,SHARD_SPEF,REPORT)
 flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(call view_libs,$(2))' \
     FLAT_SHARD_NETLIST=$(SHARD_FINAL).v FLAT_TOP_NETLIST=$(TOP_FINAL).v \
-    FLAT_SHARD_SPEF=$(3) FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_SDC=flow/sdc/fcor_func.sdc FLAT_REPORT=$(4) \
+    FLAT_SHARD_SPEF=$(3) FLAT_TOP_SPEF=$(VIEWS)/fcor/fcor_$(1).spef FLAT_SDC=flow/sdc/fcor_func.sdc FLAT_REPORT=$(4) \
     $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/flat_timing.tcl > $(4).log 2>&1
 
 # Setup at the slow corner and hold at the fast one, each in a session of its own.
 flat-timing:
 	mkdir -p $(TIMING_DIR)
 	status=0; \
-	$(call flat_timing,slow,SS,$(SHARD_FINAL).spef,$(TIMING_DIR)/flat_slow.txt) || status=1; \
-	$(call flat_timing,fast,FF,$(SHARD_FINAL).spef,$(TIMING_DIR)/flat_fast.txt) || status=1; \
+	$(call flat_timing,slow,SS,$(VIEWS)/fcor_shard/fcor_shard_slow.spef,$(TIMING_DIR)/flat_slow.txt) || status=1; \
+	$(call flat_timing,fast,FF,$(VIEWS)/fcor_shard/fcor_shard_fast.spef,$(TIMING_DIR)/flat_fast.txt) || status=1; \
 	tail -q -n 1 $(TIMING_DIR)/flat_slow.txt.log $(TIMING_DIR)/flat_fast.txt.log; exit $$status
 
 # The check must refuse a top whose shard copies have no parasitics, and the routed top with
@@ -541,14 +544,14 @@ test-flat-timing:
 	mkdir -p $(TIMING_DIR)
 	! $(call flat_timing,slow,SS,tests/cases/shard_without_nets.spef,$(TIMING_DIR)/flat_without_shard_nets.txt)
 	grep 'loaded drivers without parasitics' $(TIMING_DIR)/flat_without_shard_nets.txt.log
-	! FLAT_PORT_REFERENCE=source $(call flat_timing,fast,FF,$(SHARD_FINAL).spef,$(TIMING_DIR)/flat_from_clock_source.txt)
+	! FLAT_PORT_REFERENCE=source $(call flat_timing,fast,FF,$(VIEWS)/fcor_shard/fcor_shard_fast.spef,$(TIMING_DIR)/flat_from_clock_source.txt)
 	grep -E '^  top inputs +[0-9]+ +[1-9][0-9]* ' $(TIMING_DIR)/flat_from_clock_source.txt
 
 # $(call port_skew,LEVEL,CORNER,EXTRA_LIBERTY)
 FINAL_fcor_shard = $(SHARD_FINAL)
 FINAL_fcor = $(TOP_FINAL)
 port_skew = PORT_SKEW_CORNER=$(2) PORT_SKEW_LIBS='$(call view_libs,$(VIEW_CORNER_$(2))) $(3)' \
-    PORT_SKEW_ODB=$(FINAL_$(1)).odb PORT_SKEW_SPEF=$(FINAL_$(1)).spef \
+    PORT_SKEW_ODB=$(FINAL_$(1)).odb PORT_SKEW_SPEF=$(VIEWS)/$(1)/$(1)_$(2).spef \
     PORT_SKEW_SDC=flow/sdc/$(1)_func.sdc PORT_SKEW_REPORT=$(TIMING_DIR)/port_skew_$(1)_$(2).txt FLOW_HOME=$(FLOW_HOME) \
     $(PNR_SHELL) -threads $(TIMING_THREADS) -exit flow/scripts/port_skew.tcl > $(TIMING_DIR)/port_skew_$(1)_$(2).log 2>&1
 
@@ -682,6 +685,11 @@ $(VIEW_CHECK)/interface_%_view.txt: $(VIEWS)/fcor_shard/fcor_shard_%.lib $(VIEWS
 $(VIEW_CHECK)/interface_%_netlist.txt: $(VIEWS)/fcor_shard/fcor_shard_%.spef $(VIEWS)/fcor/fcor_%.spef $(VIEW_CHECK_INPUTS)
 	mkdir -p $(@D)
 	$(call interface_slack,$*,netlist,,$@)
+
+# parasitics of flat timing and port skew
+flat-timing test-flat-timing: $(VIEWS)/fcor_shard/fcor_shard_slow.spef $(VIEWS)/fcor_shard/fcor_shard_fast.spef \
+    $(VIEWS)/fcor/fcor_slow.spef $(VIEWS)/fcor/fcor_fast.spef
+port-skew: $(foreach level,fcor_shard fcor,$(foreach corner,slow fast typical,$(VIEWS)/$(level)/$(level)_$(corner).spef))
 
 check-views: $(addprefix $(VIEW_CHECK)/interface_,slow_view.txt slow_netlist.txt fast_view.txt fast_netlist.txt)
 	$(PYTHON) scripts/compare_interface_slack.py --tolerance $(VIEW_SLACK_TOLERANCE) --report $(VIEW_CHECK)/interface_slack.txt \
