@@ -7,7 +7,7 @@ to R5 come from a second review of the plan, which looked for hazards in the flo
 control between the top and the shards, in the write path of the sketch and in the
 clock crossing. Every fix of those rows is part of the specification. Rows from C1 on
 come from design changes after the first layouts, each with the case on the layout that
-failed, and their fixes are in the flow scripts.
+failed, and their fixes are in the flow scripts, except C5, whose fix is in the RTL.
 
 The last column names what covers each case. A run of the top-level testbench is
 named as the bench names it (``test=NAME``), a unit bench by its folder and scenario
@@ -261,7 +261,26 @@ says what is left.
      - The ECO stage clocks the late alert output registers later through skew buffers of
        their own, capped to the port registers' band, with delay cells on their scan
        inputs where hold falls short.
-     - Sign-off's slack check on top_eco_2 passes (+3.7 ps). Its clocks check reads 9
+     - Sign-off's slack check on top_eco_2 passed (+3.7 ps), but its clocks check read 9
        registers 0.6 ps over the 35.7 ps band, and flat timing, counting from the port
-       registers' mean that the skew moves 8.3 ps later, reads -7.7 ps on descriptor
-       inputs; both open
+       registers' mean that the skew moved 8.3 ps later, read -7.7 ps on descriptor
+       inputs. Both were closed by the RTL change of C5, after which the stage skews one
+       register by 23.9 ps (top_eco_8)
+   * - C5
+     - The skew that C4 needs on the alert output registers is 36.3 ps at sign-off, 0.6 ps
+       over the port registers' 35.7 ps band, and bounding it in the ECO stage made both
+       the clocks and the setup check worse. The cause is the ``alert_ready`` cone, ten
+       cells between the port and the output and skid registers' loads.
+     - serious
+     - ``fcor_alert_out`` and ``fcor_skid`` work out every register's next state for both
+       values of ``alert_ready`` from registers and the chain inputs, and ``alert_ready``
+       only selects between them. A review of the change against the specification found
+       no failing case (lockstep simulation of both forms, 2,000,000 cycles from four
+       seeds, and a sequential equivalence proof). It noted that an unknown
+       ``alert_ready`` now makes the skid buffers' valid flags unknown where the old form
+       held them, so the bench must drive it to 0 or 1.
+     - The equivalence checker's proof of the new RTL against the frozen RTL in both
+       directions, with two wrong forms refused; the top bench's 13 runs; the top laid out
+       again (top_eco_8): sign-off's slack (+8.5 ps setup, +2.1 ps hold at FF) and clocks
+       checks pass, flat timing +8.2 ps, and the top's whole run
+       (``runs/alert_ready_select.rst``)

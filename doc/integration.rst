@@ -312,12 +312,12 @@ analysed again. The specification, section IR drop, derives the pitch and the wi
      -
    * - ``fcor``, its own cells
      - random mix, TT, ``func``
-     - 14.9 mW
-     - sign-off's power check on top_eco_2
+     - 14.4 mW
+     - sign-off's power check on top_eco_8
    * - One instance
      - random mix, TT
-     - 1,237.9 mW: six shards at 203.8 mW and the top's 14.9 mW
-     - sign-off's power check on top_eco_2, each shard at its own run's power
+     - 1,237.3 mW: six shards at 203.8 mW and the top's 14.4 mW
+     - sign-off's power check on top_eco_8, each shard at its own run's power
 
 .. list-table:: Static drop against each level's share
    :header-rows: 1
@@ -332,10 +332,10 @@ analysed again. The specification, section IR drop, derives the pitch and the wi
      - the shard's whole sign-off run on shard_eco_2
    * - ``fcor``
      - 2.25%
-     - 1.52% / 1.67%, each shard copy's current spread over its pins; 4.25% / 3.89% in
+     - 1.56% / 1.67%, each shard copy's current spread over its pins; 4.25% / 3.89% in
        sign-off's analysis, which draws it at the middle of the pins (see the README's open
        items)
-     - ``make grid-drop`` and sign-off's ir check on top_eco_2
+     - ``make grid-drop`` and sign-off's ir check on top_eco_8
 
 The drops of the two levels add: the shard's is measured from ideal M6 pins, and the
 top's reaches those pins.

@@ -107,6 +107,24 @@ From ``build/routed_bench/final/figures.txt``::
     latency   alert_latency_cycles    22          <= 24       pass
     routed bench: PASS
 
+The top with the alert port's new form
+--------------------------------------
+
+With the alert port's next states selected by ``alert_ready`` (commit c1e93c7) the top was
+laid out again (top_eco_8, ``runs/alert_ready_select.rst``). ``make routed-bench`` ran on
+its netlist of 2026-12-25 19:27:36 UTC (sha256 ``a9543c96cfd40530``) with shard_eco_2's
+(routed_bench_3) beside the top's whole sign-off run, and gave the same figures and the same
+cycle counts (17,875, 26,544 and 8,561) in 165, 313 and 125 s::
+
+    workload  random_desc_per_kcycle  1000        >= 1000     pass
+    workload  random_stall_cycles     355         reported    pass
+    flood     flood_desc_per_kcycle   1000        >= 1000     pass
+    flood     flood_stall_cycles      0           reported    pass
+    latency   alert_latency_cycles    22          <= 24       pass
+    routed bench: PASS
+
+The other six runs and the refusals were not repeated on top_eco_8.
+
 Wall time
 ---------
 

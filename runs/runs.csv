@@ -68,3 +68,6 @@ top_eco_3,fcor,2,ECO stage on top_route_6 with the skew bounded at 32 ps and por
 top_eco_2,fcor,2,top_route_6 and its ECO stage rebuilt at commit 1eb44c1 (same DEF),,,68.8,3.7,0.0,3.5,,,11.5,,
 shard_eco_2,fcor_shard,2,rebuilt from a clean checkout of commit 2eebc4d (same DEF),,,69.5,4.9,0.0,1.2,,,10.4,1086,
 top_eco_2,fcor,2,rebuilt from a clean checkout of commit 2eebc4d (same DEF),,,68.8,3.7,0.0,3.5,,,11.5,1056,
+synth_5,fcor,2,synthesis (alert port with alert_ready selecting last; commit c1e93c7),44926,7309,,-368,,,,,1.7,12,538
+top_route_8,fcor,2,final (alert port of commit c1e93c7 on the views of shard_eco_2; outline fixed at RTL freeze),71593,10315,,8.7,0.0,-1.4,0,0,,,
+top_eco_8,fcor,2,ECO stage on top_route_8 (four rounds with one skew buffer; sign-off setup and hold at FF),71594,10317,70.8,8.5,0.0,2.1,,0,11.1,911,
