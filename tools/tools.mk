@@ -43,6 +43,9 @@ PNR_VARS += POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl FLOW_SCRIPTS
 # the place and route shell for the project's own OpenROAD Tcl scripts
 PNR_SHELL = $(LAYPNR)
 
+# build command of the top's unit bench (tb/unit/top/run.sh takes it as SIMULATOR)
+UNIT_SIM ?= $(POPPY) verilate
+
 # scan shift simulation
 # $(call scan_shift_run,DIR) builds the bench that scripts/scan_shift_sim.py wrote in DIR and
 # runs it from a random start state, leaving DIR/trace.txt.
