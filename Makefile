@@ -717,8 +717,8 @@ bench:
 # the top's unit bench, against a behavioural shard, at both lane counts
 .PHONY: unit-top
 unit-top:
-	tb/unit/top/run.sh 2
-	tb/unit/top/run.sh 1
+	SIMULATOR='$(UNIT_SIM)' tb/unit/top/run.sh 2
+	SIMULATOR='$(UNIT_SIM)' tb/unit/top/run.sh 1
 
 # static drop of the top's grid, the flow's own analysis
 # Each shard copy draws its own sign-off run's power (SHARD_POWER_W), spread by the analysis

@@ -1,7 +1,8 @@
 #!/bin/sh
-# Build and run the top-level unit bench in Verilator.
+# Build and run the top-level unit bench.
 # Usage: run.sh [LANES [SHARD_DIR [TEST ...]]]; SHARD_DIR holds fcor_shard.sv (default stand_in).
-# VERILATOR_EXTRA and RUN_EXTRA add options, BUILD_SUFFIX names a separate build folder.
+# SIMULATOR is the Verilator-compatible build command (default verilator); VERILATOR_EXTRA and
+# RUN_EXTRA add options, BUILD_SUFFIX names a separate build folder.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 lanes=${1:-2}
@@ -22,7 +23,7 @@ if ! grep -q "localparam int LANES *= *$lanes;" "$package"; then
     package=$build/fcor_pkg.sv
 fi
 
-verilator --binary --timing -j 4 $VERILATOR_EXTRA -Wno-fatal -Wno-lint -Wno-style \
+${SIMULATOR:-verilator} --binary --timing -j 4 $VERILATOR_EXTRA -Wno-fatal -Wno-lint -Wno-style \
     --top-module fcor_top_tb -GLANES="$lanes" -Mdir "$build" -o fcor_top_tb \
     "$root/tb/unit/top/lint.vlt" \
     "$package" \
