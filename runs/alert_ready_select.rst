@@ -115,6 +115,23 @@ so the shard's PASS report named inputs that had changed since. The record check
 figures that the new layout moves by design (2.7% more cell area, 2.1% more wire, eight
 more excepted endpoints).
 
+Shard's whole run again
+-----------------------
+
+The shard's whole run was repeated on the same layout (shard_eco_2) with the alert port's
+new RTL in its bench (commit 193169a, 63 minutes), and passed with the same figures as
+before: coverage 99.6% of lines and 98.5% of branches, mutants 26 of 30 and 14 of 20,
+setup +4.9 ps, hold +1.2 ps, power 203.8 mW, drop 0.57%, no DRC marker, and its record
+check within 2% of every recorded figure.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1502 s
+   PASS  ir           2 of 2 items passed, 3585 s
+   PASS  mutants      2 of 2 items passed, 3737 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS fcor_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Flat timing
 -----------
 
