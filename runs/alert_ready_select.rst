@@ -119,10 +119,10 @@ Shard's whole run again
 -----------------------
 
 The shard's whole run was repeated on the same layout (shard_eco_2) with the alert port's
-new RTL in its bench (commit 193169a, 63 minutes), and passed with the same figures as
-before: coverage 99.6% of lines and 98.5% of branches, mutants 26 of 30 and 14 of 20,
-setup +4.9 ps, hold +1.2 ps, power 203.8 mW, drop 0.57%, no DRC marker, and its record
-check within 2% of every recorded figure.
+new RTL in its bench (the RTL and bench of commit c1e93c7, unchanged since; 63 minutes),
+and passed with the same figures as before: coverage 99.6% of lines and 98.5% of branches,
+mutants 26 of 30 and 14 of 20, setup +4.9 ps, hold +1.2 ps, power 203.8 mW, drop 0.57%,
+no DRC marker, and its record check within 2% of every recorded figure.
 
 .. code-block:: text
 
