@@ -132,6 +132,28 @@ no DRC marker, and its record check within 2% of every recorded figure.
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS fcor_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Top's whole run again
+---------------------
+
+With the shard's new PASS report in place, the top's whole run was repeated on top_eco_8
+with ``--record`` (the same inputs, 74 minutes), which wrote the moved figures to
+``runs/signoff.csv``. Every check passed but the two tool limits:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 366 s
+   PASS  clocks       16 of 16 items passed, 1160 s
+   OPEN  ir           0 of 2 items passed, 1616 s
+   PASS  mutants      2 of 2 items passed, 3025 s
+   OPEN  drc          3 of 4 items passed, 4448 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fcor (not signed off): 27 passed; open: ir, drc; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+The figures equal the first run's (setup +8.5 ps, hold +2.1 ps at FF, 1,237.3 mW, drop
+4.25% / 3.89%, 4,947 M4.W.3 markers, mutants 27 of 30 and 17 of 20).
+
 Flat timing
 -----------
 
