@@ -154,6 +154,15 @@ with ``--record`` (the same inputs, 74 minutes), which wrote the moved figures t
 The figures equal the first run's (setup +8.5 ps, hold +2.1 ps at FF, 1,237.3 mW, drop
 4.25% / 3.89%, 4,947 M4.W.3 markers, mutants 27 of 30 and 17 of 20).
 
+Repeat from a clean checkout
+----------------------------
+
+A clean checkout of commit e302933, given only the shard's final results (shard_eco_2, its
+synthesis and views), rebuilt the kit, the top's synthesis, layout and ECO stage at eight
+threads in 15 minutes (``make lib synth-top place-top eco-top``). The shard's views were
+written again on the way and came out byte for byte the same, and so did the top's
+synthesized netlist and its final DEF (sha256 ``eff7da4337df3460``, as top_eco_8).
+
 Flat timing
 -----------
 

@@ -71,3 +71,4 @@ top_eco_2,fcor,2,rebuilt from a clean checkout of commit 2eebc4d (same DEF),,,68
 synth_5,fcor,2,synthesis (alert port with alert_ready selecting last; commit c1e93c7),44926,7309,,-368,,,,,1.7,12,538
 top_route_8,fcor,2,final (alert port of commit c1e93c7 on the views of shard_eco_2; outline fixed at RTL freeze),71593,10315,,8.7,0.0,-1.4,0,0,,,
 top_eco_8,fcor,2,ECO stage on top_route_8 (four rounds with one skew buffer; sign-off setup and hold at FF),71594,10317,70.8,8.5,0.0,2.1,,0,11.1,911,
+top_eco_8,fcor,2,rebuilt from a clean checkout of commit e302933 on shard_eco_2's results (same DEF),71594,10317,70.8,8.5,0.0,2.1,,0,11.1,891,
