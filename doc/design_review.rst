@@ -189,12 +189,13 @@ says what is left.
        nothing.
      - serious
      - The tick is sent at the expiry, as a tick-only entry when no descriptor is
-       there. The epoch is at least 256 cycles, which covers a full sweep and the
-       lane backlog.
+       there. The epoch is at least 256 cycles. Traffic that keeps one bank's read port
+       busy in every cycle holds that bank's sweep, which then takes priority at each
+       tick for up to about 65 cycles; the counts stay exact.
      - ``test=dr4_dr6_epochs`` (idle epochs halve once each, at ``EPOCH_LEN`` 256);
        top unit bench ``ticks`` (one tick-only entry per idle epoch, 256 cycles apart);
-       sketch unit bench ``tick_idle``. That 256 cycles covers the sweep under the
-       worst traffic is derived in the specification, not measured.
+       sketch unit bench ``tick_idle``. The sweep's priority under traffic is derived
+       in the specification (Tick barrier and sweep), not measured by a test.
    * - R4
      - The core-in-reset flag arrives from a two-flop synchronizer and is used at
        once by the front end, so it can change inside running ``reg_clk`` logic in

@@ -205,7 +205,7 @@ reset is low, because each minimum length counts edges of both. At 714 ps, 64 cy
      - Every core register returns to its reset value (seeds, thresholds, epoch length,
        contexts, queues, credits and counters), the key tables are emptied, and the
        sweep engine clears the sketch. ``desc_ready`` and ``alert_valid`` fall at once.
-       The first descriptor can be accepted in cycle 74 after the release. A register
+       The first descriptor can be accepted in cycle 75 after the release. A register
        request that is pending at the assertion, or arrives during the reset, is held
        and performed after it, and ``reg_ack`` rises only then. A request whose
        acknowledge the front end had already seen (a reset less than 30 ns before

@@ -53,6 +53,8 @@ assertion until every shard reports that its clear has ended (about 70 cycles af
 release). ``alert_valid`` is low during the reset. A register request that is pending
 at the port when the core reset asserts, or that arrives during it, is held and is
 performed once the core is out of reset. Its ``reg_ack`` comes only after that.
+A ``COUNTER`` read that is pending at a core reset, or requested before ``STATUS`` bit 0
+reads 1 after it, returns an undefined value.
 A request whose acknowledge had already been seen by the front end while the core was
 out of reset completes normally, and its effect is then lost to the reset like every
 other core register. This can happen only when the core reset asserts less than three
@@ -88,7 +90,8 @@ Descriptor interface
        and ``desc_ready`` both high.
 
 Only accepted descriptors are counted. ``desc_ready`` may fall while ``desc_valid``
-is high; the offer then waits. The input delay budget is 320 ps.
+is high; the offer then waits. ``desc_valid`` may fall before its descriptor is
+accepted; that descriptor is then not counted. The input delay budget is 320 ps.
 
 .. list-table:: Descriptor fields
    :header-rows: 1
@@ -142,11 +145,12 @@ Alert outcomes).
    * - 159:128
      - Timestamp of the descriptor that triggered the alert
    * - 175:160
-     - SYN count of the context after the triggering update
+     - SYN count of the context after the triggering update, before any window clear
+       that the same update makes
    * - 183:176
-     - ACK count, saturated at 255
+     - ACK count, saturated at 255, before any window clear that the same update makes
    * - 189:184
-     - Payload count, saturated at 63
+     - Payload count, saturated at 63, before any window clear that the same update makes
    * - 191:190
      - Reason: bit 190 SYN flood, bit 191 empty flood (both may be set)
 
@@ -233,7 +237,7 @@ Top registers
      - ``WINDOW_LEN``
      - RW
      - 64
-     - Bits 7:0, updates in one context window. Zero is stored as one.
+     - Bits 7:0, updates in one context window. Zero in bits 7:0 is stored as one.
    * - 0x0008
      - ``ACCEPTED``
      - RO
@@ -264,6 +268,9 @@ Top registers
      - see below
      -
      - Registers of shard s (s = 0 to 5), over the management chain.
+
+Bits outside a register's field are ignored on write and read as zero, in the shard
+registers too.
 
 The seed rows reset to a fixed sequence (``seed_reset`` in ``fcor_pkg``: an xorshift
 of the row number), so that the block hashes evenly from reset.
@@ -316,8 +323,12 @@ Offsets within a shard's space:
        epoch (a word not yet halved reads halved).
 
 All shard counters are 32 bits and wrap; they clear on a core reset. A counter read
-is exact when the shard has been idle for 16 cycles. During traffic it returns some
-value that the counter held within the last 16 cycles.
+is exact when the shard has been idle for 16 cycles. During traffic it returns the
+value that the counter has once the descriptors accepted up to some cycle between 96
+cycles before ``reg_req`` rose and the rise of ``reg_ack`` have passed it, the window
+that the specification's reference model allows. It takes in the way from acceptance to
+the sketch with the lanes held by the sweep's priority at a tick (up to about 65
+cycles) and a read's own hold of the lanes (specification, Counter reads).
 
 Write ordering
 ^^^^^^^^^^^^^^
@@ -458,7 +469,8 @@ Collisions on one address or resource
    * - Alert backpressure
      - Queued, then dropped and counted (see Alert outcomes).
    * - A counter read during traffic
-     - A value held within the last 16 cycles.
+     - The value after the descriptors accepted up to some cycle of the window in Shard
+       registers.
 
 Shard partition ports
 ---------------------

@@ -48,7 +48,7 @@ Take a SYN flood toward key D, with ``THRESHOLD`` at 1,024 and ``SYN_MIN`` at 16
 flood descriptor sends D to lane 1 of D's shard, and D's four counters climb by one per
 descriptor. The 1,024th descriptor of the epoch brings the minimum to 1,024, so that
 update looks D up. D misses, is promoted into its set with a fresh context, and the
-update advances the context to a SYN count of 1. The sixteenth update after that has a
+update advances the context to a SYN count of 1. The fifteenth update after that has a
 SYN count of 16 and no ACK, so it raises an alert that carries D, that descriptor's
 timestamp and the counts. Further updates of D do not alert again until the context's
 window of ``WINDOW_LEN`` updates ends and the context clears.
@@ -389,9 +389,12 @@ yet swept halves it on its way through L3 and sets its tag. The sweep normally e
 about 70 cycles after the change.
 
 If a lane reaches its next tick before the sweep has ended, the sweep takes priority:
-all lanes are held and ``SWEEP_STALLS`` counts those cycles. With the minimum epoch of
-256 cycles this needs more than about 180 cycles of busy ports in one bank, which no
-workload of one key per lane and cycle gives.
+all lanes are held and ``SWEEP_STALLS`` counts those cycles. Traffic that keeps one
+bank's read port busy in every cycle (one lane's keys on words of one bank that are not
+in flight) holds that bank's sweep, which then takes priority at each tick for up to
+about 65 cycles. At the minimum epoch of 256 cycles that holds the lanes for up to
+about a quarter of the cycles, beside the bank conflicts of such traffic; the counts stay
+exact.
 
 After reset the same engine writes zeros to every word, one word per bank per cycle for
 64 cycles with no traffic admitted, and ``init_done`` rises when that clear ends.
@@ -497,8 +500,9 @@ is shown first and the east one in the next cycle.
 
 Which alerts are dropped under alert backpressure depends on ``alert_ready`` and on the
 arbitration. The allowed outcomes are those of the interface document, section Alert
-outcomes. With ``alert_ready`` held low, a shard keeps six alerts of its own (four in
-its queue and two in its hop) and drops every further one. With ``alert_ready`` high, a
+outcomes. With ``alert_ready`` held low, a shard keeps at least the four alerts of its
+queue, and more as far as the hops and buffers toward the port have room, and drops
+every further one. With ``alert_ready`` high, a
 shard with alerts waiting drains on average one record every eight cycles (it gets half
 of its hop, and its hop half of the next, down to the port). A retry on the chain leaves
 valid low for a cycle at that hop, so single records can fall a few cycles behind that
@@ -590,8 +594,9 @@ A core reset alone clears every core register. Seeds, thresholds and the epoch l
 return to their defaults, the sketch is cleared by the sweep engine, the key tables are
 emptied, and contexts, queues, credits and counters clear. ``desc_ready`` is low from the
 assertion until every shard has ended its clear. The first descriptor can be accepted in
-cycle 74 (seven edges of synchronizer, reset pipeline and shard pin register, 64 of
-clear, three registers to ``desc_ready``). A register request that is pending when the core reset asserts, or
+cycle 75 (seven edges of synchronizer, reset pipeline and shard pin register, 64 of
+clear, and four registers to ``desc_ready``: the shard's ``init_done``, the register on
+its way to the center, ``init_ok`` and ``desc_ready``). A register request that is pending when the core reset asserts, or
 arrives during it, is held and performed after the reset. A request whose acknowledge
 the front end had already seen while the core was running completes normally, and its
 effect is lost to the reset like every other core register.
@@ -925,7 +930,7 @@ cycle of ``alert_valid`` for the alert it raises:
      - 19 to 22
 
 The bound is 24 cycles for every shard, which leaves two cycles of margin at the end
-shards. The testbench measures 21 cycles at the worst shard (``test=latency``).
+shards. The testbench measures 22 cycles at the worst shard (``test=latency``).
 
 Throughput
 ^^^^^^^^^^
