@@ -137,6 +137,7 @@ define eco_stage
 	    ECO_SLOW_LIBS='$(call view_libs,SS) $(4)' ECO_TYPICAL_LIBS='$(call view_libs,TT) $(5)' \
 	    ECO_FAST_LIBS='$(call view_libs,FF) $(6)' \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	    ECO_ROUTE_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt \
 	    ECO_TARGET=$(ECO_TARGET) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SHELL=$(PNR_SHELL) ECO_THREADS=$(PNR_THREADS) \
 	    ECO_EXTRACT_SHELL='openroad -no_splash' ECO_LEFS='$(SYNTH_LEFS) $(3)' \
 	    FCOR_FLOW_SDC=$(CURDIR)/flow/sdc/$(1)_func.sdc PLATFORM_DIR=$(ASAP7) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
@@ -174,6 +175,30 @@ final-top: route-top
 TOP_ECO_PORT_MEAN ?= 0
 eco-top: final-top
 	$(call eco_stage,fcor,1,$(VIEW_DIR)/fcor_shard.lef,$(VIEW_DIR)/fcor_shard_slow.lib,$(VIEW_DIR)/fcor_shard_typical.lib,$(VIEW_DIR)/fcor_shard_fast.lib,u_alert_out.*,$(TOP_ECO_PORT_MEAN))
+
+# The routed gate: negative setup or hold in any mode at any corner of the final layout, in the
+# ECO stage's last view of it, or a router marker fails, unless signoff/pending lists it.
+.PHONY: routed-gate test-routed-gate
+eco_summary = $(BUILD)/$(1)/reports/asap7/$(1)/eco/5_4_eco_final.txt
+routed-gate:
+	$(PYTHON) scripts/routed_gate.py --level fcor_shard --summary $(call eco_summary,fcor_shard) --config signoff/fcor_shard.toml
+	$(PYTHON) scripts/routed_gate.py --level fcor --summary $(call eco_summary,fcor) --config signoff/fcor.toml
+
+# The gate must pass a clean summary and refuse a negative hold, a router marker and a summary
+# without the shift mode at the slow corner.
+test-routed-gate:
+	mkdir -p $(OWN_TESTS)
+	$(PYTHON) scripts/routed_gate.py --level fcor_shard --summary tests/cases/routed_clean.txt \
+	    --config signoff/fcor_shard.toml --pending /dev/null > $(OWN_TESTS)/routed_clean.log
+	$(PYTHON) scripts/routed_gate.py --level fcor_shard --summary tests/cases/routed_negative_hold.txt \
+	    --config signoff/fcor_shard.toml --pending /dev/null > $(OWN_TESTS)/routed_negative_hold.log; test $$? -eq 1
+	grep "^FAIL: fcor_shard: hold func slow (sdc) -0.80 ps is negative" $(OWN_TESTS)/routed_negative_hold.log
+	$(PYTHON) scripts/routed_gate.py --level fcor --summary tests/cases/routed_marker.txt \
+	    --config signoff/fcor.toml --pending /dev/null > $(OWN_TESTS)/routed_marker.log; test $$? -eq 1
+	grep "^FAIL: fcor: 1 router markers" $(OWN_TESTS)/routed_marker.log
+	$(PYTHON) scripts/routed_gate.py --level fcor --summary tests/cases/routed_no_shift_slow.txt \
+	    --config signoff/fcor.toml --pending /dev/null > $(OWN_TESTS)/routed_no_shift_slow.log; test $$? -eq 1
+	grep "^FAIL: fcor: no hold slack of mode shift at slow" $(OWN_TESTS)/routed_no_shift_slow.log
 
 # placement reports of the top at SS, and its picture
 TOP_RESULTS = $(call orfs_results,fcor)
@@ -774,7 +799,7 @@ test-drc-macro-pins:
 # shard's report), and the project's own checks on the final layouts. Every step runs; the
 # target fails unless both levels say SIGNOFF PASS and every own check passes.
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
-OWN_SIGNOFF_CHECKS := scan-sim-shard scan-sim-top xcheck routed-bench flat-timing port-skew grid-drop check-utilization check-channels \
+OWN_SIGNOFF_CHECKS := routed-gate test-routed-gate scan-sim-shard scan-sim-top xcheck routed-bench flat-timing port-skew grid-drop check-utilization check-channels \
     check-cell-mix-layout check-withdrawn check-floorplan check-top-floorplan rebank-record views check-views \
     drc-macro-pins test-drc-macro-pins unit-top
 .PHONY: signoff layouts

@@ -68,6 +68,12 @@ foreach corner {slow typical fast} {
 read_db $::env(ECO_SOURCE)/6_final.odb
 set block [ord::get_db_block]
 
+# The router's markers on the final layout are those of the flow's detailed route until a
+# round of this stage routes again.
+set drc_report $::env(ECO_REPORTS)/5_route_drc.rpt
+file delete $drc_report $::env(ECO_REPORTS)/5_4_eco_final.txt
+set final_drc $::env(ECO_ROUTE_DRC)
+
 proc extract {label} {
   set def $::env(ECO_REPORTS)/5_4_eco_$label.def
   set spef $::env(ECO_REPORTS)/5_4_eco_$label.spef
@@ -94,15 +100,13 @@ set_propagated_clock [all_clocks]
 # while the specification (and make flat-timing) counts the port budgets from the mean of
 # the port registers; the functional mode is timed against both, and each endpoint takes
 # the lower slack.
+# Both modes are timed at every corner, as sign-off times them.
 set checks {}
 foreach mode {func shift} {
   foreach corner {slow typical fast} {
+    lappend checks $mode $corner sdc
     if {$mode eq "func" && $::env(ECO_PORT_MEAN)} {
-      lappend checks $mode $corner sdc $mode $corner ports
-    } elseif {$mode eq "func"} {
-      lappend checks $mode $corner sdc
-    } elseif {$corner ne "slow"} {
-      lappend checks $mode $corner sdc
+      lappend checks $mode $corner ports
     }
   }
 }
@@ -119,6 +123,8 @@ proc signoff_view {label} {
   exec sh -c "[join $jobs \n]\nwait"
   file delete $odb
   array unset ::offset
+  set ::view_label $label
+  set ::view_worst {}
   set met 1
   foreach {mode corner reference} $::checks {
     set file [open $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_${corner}_$reference.txt]
@@ -131,7 +137,8 @@ proc signoff_view {label} {
       lassign $line kind side slack name
       if {$kind eq "worst"} {
         puts [format "eco: %s %s %s %s %s %.2f" $label $mode $corner $reference $side $slack]
-        if {($side eq "max" && $corner eq "slow" || $side eq "min" && $corner in $::hold_corners) && $slack < $::target} {
+        lappend ::view_worst [list $mode $corner $reference $side $slack]
+        if {$slack < $::target} {
           set met 0
         }
       } elseif {$kind eq "end" && $mode eq "func"} {
@@ -181,7 +188,8 @@ proc path_slack {side corner args} {
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set target $::env(ECO_TARGET)
-set hold_corners {fast typical}
+# Hold is kept at every corner: in the shard the slow corner binds it.
+set hold_corners {slow typical fast}
 proc hold_slack {args} {
   set worst 1e6
   foreach corner $::hold_corners {
@@ -638,7 +646,7 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
   # detailed routing
   # The router can stop with DRT-1231 (a pin without an access point) on nets beside the
   # edits; their wires are destroyed as well and the route is run again.
-  set drc_report $::env(ECO_REPORTS)/5_route_drc.rpt
+  set final_drc $drc_report
   if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
     if {![regexp {DRT-1231} $message]} {
       error $message
@@ -665,3 +673,14 @@ global_connect
 check_placement
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
+
+# timing and router markers of the final layout, for the routed gate
+# The fill adds no signal pin, so the last view stands for the filled layout.
+set out [open $::env(ECO_REPORTS)/5_4_eco_final.txt w]
+puts $out "view $view_label"
+puts $out "drc $final_drc"
+foreach entry $view_worst {
+  puts $out "slack $entry"
+}
+puts $out end
+close $out
