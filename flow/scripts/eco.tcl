@@ -125,6 +125,7 @@ proc signoff_view {label} {
   array unset ::offset
   set ::view_label $label
   set ::view_worst {}
+  set ::other_hold {}
   set met 1
   foreach {mode corner reference} $::checks {
     set file [open $::env(ECO_REPORTS)/5_4_eco_${label}_${mode}_${corner}_$reference.txt]
@@ -145,6 +146,10 @@ proc signoff_view {label} {
         set key $corner,$side,$name
         if {![info exists ::signoff($key)] || $slack < $::signoff($key)} {
           set ::signoff($key) $slack
+        }
+      } elseif {$kind eq "end" && $side eq "min"} {
+        if {![dict exists $::other_hold $name] || $slack < [dict get $::other_hold $name]} {
+          dict set ::other_hold $name $slack
         }
       }
     }
@@ -214,6 +219,7 @@ set skewed {}
 set skew_groups {}
 set skew_step 8.0
 set scan_held {}
+set shift_hold_headroom 60.0
 proc skew_setup {data_pins} {
   set worst 1e6
   foreach pin $data_pins {
@@ -346,6 +352,11 @@ proc try_variants {inst gain keep floor} {
   }
   replace_cell $name $best
   return [expr {$best ne $original}]
+}
+
+# earliest arrival at a pin over corners and edges
+proc earliest_arrival {pin} {
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
 }
 
 proc editable {pin} {
@@ -593,6 +604,62 @@ for {set round 1} {$round <= $rounds && (!$met || $port_buffers)} {incr round} {
     }
   }
   puts "eco: round $round, $hold_changes cells changed for hold"
+
+  # hold in the shift mode
+  # The shift mode times paths that the functional constraints leave out (scan paths between
+  # the two clocks, the scan outputs), which this session does not see. Where such a path
+  # misses the hold margin in the shift mode's own timing and meets it in the functional
+  # mode, a delay cell goes in front of its endpoint: the smallest whose added delay at the
+  # earliest corner covers the miss, or the largest that keeps the functional setup margin
+  # through the endpoint (a crossing's bound, say). An endpoint whose functional setup at
+  # the slow corner has less than shift_hold_headroom to spare takes none (the smallest
+  # cell adds about 20 ps there) and is left to the routed gate.
+  set other_changes 0
+  dict for {name slack} $::other_hold {
+    if {$slack >= $hold_margin} {
+      continue
+    }
+    set end [get_ports -quiet $name]
+    if {$end eq ""} {
+      set end [get_pins $name]
+    }
+    if {[hold_slack -to $end] < $hold_margin} {
+      continue
+    }
+    set setup [path_slack max slow -to $end]
+    if {$setup < $setup_margin + $::shift_hold_headroom} {
+      puts "eco: round $round, $name (shift hold [format %.2f $slack]) has [format %.2f $setup] ps of functional setup, left"
+      continue
+    }
+    set floor $setup_margin
+    set driver [get_pins -of_objects [get_nets -of_objects $end] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "eco: round $round, $name misses shift hold but has no single driving pin, left"
+      continue
+    }
+    set before [earliest_arrival $driver]
+    set delay [insert_buffer -buffer_cell [lindex $::scan_hold_cells 0] -load_pins $end \
+                 -buffer_name shift_hold_buf -net_name shift_hold_net]
+    set delay_inst [$block findInst [get_full_name $delay]]
+    set need [expr {$hold_margin - $slack}]
+    set best [lindex $::scan_hold_cells 0]
+    foreach candidate $::scan_hold_cells {
+      replace_cell [$delay_inst getName] $candidate
+      if {$candidate ne $best && [path_slack max slow -to $end] < $floor} {
+        break
+      }
+      set best $candidate
+      if {[earliest_arrival [get_pins [$delay_inst getName]/Y]] - $before >= $need} {
+        break
+      }
+    }
+    replace_cell [$delay_inst getName] $best
+    set gain [expr {[earliest_arrival [get_pins [$delay_inst getName]/Y]] - $before}]
+    puts "eco: round $round, $name (shift hold [format %.2f $slack]) behind $best, [format %.2f $gain] ps later,\
+      functional setup [format %.2f [path_slack max slow -to $end]]"
+    incr other_changes
+  }
+  puts "eco: round $round, $other_changes delay cells for shift hold"
   corner_slacks "round $round edited"
 
   # placement of the new and changed cells
