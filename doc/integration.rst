@@ -305,19 +305,19 @@ analysed again. The specification, section IR drop, derives the pitch and the wi
    * - ``fcor_shard``
      - random mix (``test=workload``), TT, ``func``
      - 203.8 mW, of which the 19 SRAMs 164.1 mW
-     - the shard's whole sign-off run on shard_eco_2
+     - the shard's whole sign-off run on shard_eco_2 (203.8 mW again on shard_eco_3)
    * - ``fcor_shard``
      - single-destination flood
      - not measured (sign-off's power check reads the random mix only)
      -
    * - ``fcor``, its own cells
      - random mix, TT, ``func``
-     - 14.4 mW
-     - sign-off's power check on top_eco_8
+     - 14.7 mW
+     - sign-off's power check on top_eco_9
    * - One instance
      - random mix, TT
-     - 1,237.3 mW: six shards at 203.8 mW and the top's 14.4 mW
-     - sign-off's power check on top_eco_8, each shard at its own run's power
+     - 1,237.7 mW: six shards at 203.8 mW and the top's 14.7 mW
+     - sign-off's power check on top_eco_9, each shard at its own run's power
 
 .. list-table:: Static drop against each level's share
    :header-rows: 1
@@ -329,13 +329,13 @@ analysed again. The specification, section IR drop, derives the pitch and the wi
    * - ``fcor_shard``
      - 0.75%
      - 0.569% / 0.533%, worst at a clock buffer of the SRAM clocks beside a bank's halo
-     - the shard's whole sign-off run on shard_eco_2
+     - the shard's whole sign-off runs on shard_eco_2 and shard_eco_3
    * - ``fcor``
      - 2.25%
-     - 1.56% / 1.67%, each shard copy's current spread over its pins; 4.25% / 3.89% in
+     - 1.48% / 1.67%, each shard copy's current spread over its pins; 4.25% / 3.90% in
        sign-off's analysis, which draws it at the middle of the pins (see the README's open
        items)
-     - ``make grid-drop`` and sign-off's ir check on top_eco_8
+     - ``make grid-drop`` and sign-off's ir check on top_eco_9
 
 The drops of the two levels add: the shard's is measured from ideal M6 pins, and the
 top's reaches those pins.

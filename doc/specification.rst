@@ -1013,8 +1013,8 @@ over the macros, the shard read 0.57% on VDD and 0.53% on VSS in a trial layout.
    * - Top
      - 2.25% (15.8 mV at 0.7 V)
      - 6.24% VDD, 7.72% VSS (top_eco_1, sign-off)
-     - 1.56% VDD, 1.67% VSS (make grid-drop on top_eco_8); 4.25% VDD, 3.89% VSS in
-       sign-off's analysis of top_eco_8
+     - 1.48% VDD, 1.67% VSS (make grid-drop on top_eco_9); 4.25% VDD, 3.90% VSS in
+       sign-off's analysis of top_eco_9
 
 Sign-off's drop analysis draws a shard copy's whole current at the middle of each of the
 copy's M6 supply pins, so at the top its worst points are the copies' center lines, where

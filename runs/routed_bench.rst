@@ -125,6 +125,14 @@ cycle counts (17,875, 26,544 and 8,561) in 165, 313 and 125 s::
 
 The other six runs and the refusals were not repeated on top_eco_8.
 
+The layouts of the ECO stage that keeps hold at SS
+--------------------------------------------------
+
+``make routed-bench`` ran again on top_eco_9 (netlist sha256 ``00186b4b5a46ff04``) with
+shard_eco_3's (``32ae01d44032c53a``), ``runs/eco_hold_ss.rst``, after both whole sign-off
+runs: the same figures and cycle counts (17,875, 26,544 and 8,561) in 38, 45 and 17 s.
+The other six runs and the refusals were not repeated on these layouts.
+
 Wall time
 ---------
 

@@ -72,3 +72,6 @@ synth_5,fcor,2,synthesis (alert port with alert_ready selecting last; commit c1e
 top_route_8,fcor,2,final (alert port of commit c1e93c7 on the views of shard_eco_2; outline fixed at RTL freeze),71593,10315,,8.7,0.0,-1.4,0,0,,,
 top_eco_8,fcor,2,ECO stage on top_route_8 (four rounds with one skew buffer; sign-off setup and hold at FF),71594,10317,70.8,8.5,0.0,2.1,,0,11.1,911,
 top_eco_8,fcor,2,rebuilt from a clean checkout of commit e302933 on shard_eco_2's results (same DEF),71594,10317,70.8,8.5,0.0,2.1,,0,11.1,891,
+shard_eco_3,fcor_shard,2,ECO stage of commit 0c92aca on the shard routed with the flow of commit 7b8c458 (two rounds; sign-off setup and hold),,15284,69.5,4.9,0.0,4.3,,0,10.4,,
+top_route_9,fcor,2,final (flow of commit 0c92aca on the views of shard_eco_3; setup and shift hold in the ECO stage's timing before its edits),72272,,,-4.2,,-3.8,,0,,,
+top_eco_9,fcor,2,ECO stage of commit 5529c18 on top_route_9 (two rounds; 29 skew buffers; one delay cell for shift hold; sign-off setup and hold),72302,10391,71.2,4.8,0.0,4.7,,0,11.9,,
