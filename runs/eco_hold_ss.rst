@@ -180,6 +180,14 @@ all of the top's registers, which the SDC's reference follows), and the top's EC
 times only against the SDC's reference (``TOP_ECO_PORT_MEAN`` is 0), where the same
 layout reads +4.8 ps. The cause of the rest of the difference was not traced.
 
+Landing check
+-------------
+
+``bash .ci/run`` on a clean clone of commit 89fab73 with an empty HOME passed 33 of 33
+steps in about 51 minutes, the routed gates included, and rebuilt both final layouts to
+the same DEFs as shard_eco_3 (sha256 ``9973aa1e40aba340``) and top_eco_9
+(``673f43be85b5db6b``).
+
 Not done: ``make signoff`` as one target from a clean checkout (its parts ran here one by
 one on a build started empty); the stages of commit 0c92aca and of the first form of
 commit 5529c18 on the top were not kept.
